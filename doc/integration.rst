@@ -30,15 +30,15 @@ File                                                Level   Contents
 ``xbar_tile.physical.v``                            tile    Netlist with fill and tap cells and the
                                                             supply pins, for LVS
 ``xbar_tile_ss.spef``, ``_tt.spef``, ``_ff.spef``   tile    Parasitics of the routed tile
-``xbar_tile_func.sdc``, ``xbar_tile_shift.sdc``     tile    Constraints of each mode as the tile's
-                                                            views were timed
+``xbar_tile_func.sdc``, ``xbar_tile_shift.sdc``     tile    Constraints of each mode as the tile was
+                                                            signed off, without a driver on ``clk``
 ``xbar_fabric.gds``                                 fabric  Layout with the tile's GDS merged into
                                                             every instance
 ``xbar_fabric.v``, ``xbar_fabric.physical.v``       fabric  Netlists without and with fill and tap
                                                             cells, both instantiating ``xbar_tile``
 ``xbar_fabric_ss.spef``, ``xbar_fabric_ff.spef``    fabric  Parasitics of the fabric's own wiring
-``xbar_fabric_func.sdc``, ``_shift.sdc``            fabric  Constraints of each mode as the finished
-                                                            fabric was timed
+``xbar_fabric_func.sdc``, ``_shift.sdc``            fabric  Constraints of each mode as the fabric
+                                                            was signed off
 ``MANIFEST``                                        both    MD5 sum of every file above
 ==================================================  ======  ==========================================
 
@@ -47,10 +47,12 @@ SPEF files of a level are copies of one extraction, named for the corner.
 The constraints are written from the finished layout with propagated clocks.
 Each port budget is set against the clock pin of a register at its level's
 mean arrival (``-reference_pin``), so the files fit only the delivered
-netlists. The tile's functional SDC has no driving cell on ``clk``, which the
-timing model would count into every arc. Note that the functional SDCs leave
-``scan_en`` timed as a port, as the layout flow does. Hold it at 0 by case
-analysis when you time functional mode at the chip.
+netlists. The tile's SDCs have no driving cell on ``clk``, which the
+timing model would count into every arc. The functional SDCs hold
+``scan_en`` at 0 by case analysis and the shift SDCs hold it at 1, as
+sign-off times the two modes. The layout flow leaves ``scan_en`` free, and
+the tile's Liberty views are written that way, so that they keep the arcs of
+the scan ports for shift mode.
 
 The hand-off has no abstract or timing model of the fabric itself. Time the
 fabric from its netlist and SPEF with the tile's Liberty, as sign-off does, or

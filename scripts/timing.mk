@@ -7,14 +7,14 @@ TIMING_REPORTS := $(FABRIC_BUILD)/reports
 TIMING_TILE_NETLIST ?= $(BUILD)/xbar_tile/5_finish.v
 TIMING_TILE_SPEF ?= $(BUILD)/xbar_tile/5_finish.spef
 TIMING_FABRIC := $(FABRIC_BUILD)/$(TIMING_STAGE).v $(FABRIC_BUILD)/$(TIMING_STAGE).spef
-TIMING_INPUTS := $(TIMING_FABRIC) $(FABRIC_SDC) flow/common/platform.tcl scripts/views_timing.tcl
+TIMING_INPUTS := $(TIMING_FABRIC) $(FABRIC_SDC) flow/common/platform.tcl scripts/timing_common.tcl scripts/views_timing.tcl
 TIMING_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TIMING_CORNER=$* TIMING_SDC=$(FABRIC_SDC) \
   TIMING_FABRIC_NETLIST=$(FABRIC_BUILD)/$(TIMING_STAGE).v TIMING_FABRIC_SPEF=$(FABRIC_BUILD)/$(TIMING_STAGE).spef \
   TIMING_PROPAGATED=$(if $(filter 2_place,$(TIMING_STAGE)),0,1)
 
 VIEWS_SUMMARIES := $(foreach corner,$(TIMING_CORNERS),$(TIMING_REPORTS)/$(TIMING_STAGE).views_$(corner).txt)
 NETLIST_SUMMARIES := $(foreach corner,$(TIMING_CORNERS),$(TIMING_REPORTS)/$(TIMING_STAGE).netlist_$(corner).txt)
-FLAT_SCRIPT_SUMMARIES := $(wildcard $(foreach corner,$(TIMING_CORNERS),$(TIMING_REPORTS)/$(TIMING_STAGE).flat_$(corner).txt))
+FLAT_SCRIPT_SUMMARIES := $(foreach corner,$(TIMING_CORNERS),$(TIMING_REPORTS)/$(TIMING_STAGE).flat_$(corner).txt)
 
 .PHONY: fabric-views-timing fabric-netlist-timing fabric-timing-compare
 
@@ -38,11 +38,14 @@ $(TIMING_REPORTS)/$(TIMING_STAGE).netlist_%.txt: $(TIMING_INPUTS) $(TIMING_TILE_
 	  | tee $(basename $@).log || { rm -f $@; exit 1; }
 
 # Where the flat timing script has run on the same layout, the netlist runs
-# must give its figures again. An older summary of it is left out.
+# must give its figures again. A missing or older summary of it is left out.
+# The summaries are looked for when the rule runs, not when make reads this
+# file, because the flat timing can write them earlier in the same make run.
 fabric-timing-compare: $(VIEWS_SUMMARIES) $(NETLIST_SUMMARIES) scripts/compare_timing.py
 	@scripts=""; \
 	for summary in $(FLAT_SCRIPT_SUMMARIES); do \
-	  if [ $$summary -nt $(FABRIC_BUILD)/$(TIMING_STAGE).spef ]; then scripts="$$scripts --flat-script $$summary"; \
+	  if [ ! -f $$summary ]; then echo "fabric-timing-compare: $$summary does not exist, left out"; \
+	  elif [ $$summary -nt $(FABRIC_BUILD)/$(TIMING_STAGE).spef ]; then scripts="$$scripts --flat-script $$summary"; \
 	  else echo "fabric-timing-compare: $$summary is older than the layout, left out"; fi; \
 	done; \
 	python3 scripts/compare_timing.py $(addprefix --views ,$(VIEWS_SUMMARIES)) $(addprefix --flat ,$(NETLIST_SUMMARIES)) \
