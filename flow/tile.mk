@@ -75,10 +75,10 @@ $(eval $(call tile_stage,3_cts))
 $(eval $(call tile_stage,4_route))
 $(eval $(call tile_stage,5_finish))
 
-# static IR estimate, fed at the fabric's strap crossings
-$(TILE)/5_finish.ir.txt: $(TILE)/5_finish.odb flow/tile/ir_estimate.tcl
-	set -o pipefail; $(TILE_ENV) $(PNR_RUN) flow/tile/ir_estimate.tcl 2>&1 | tee $(TILE)/logs/ir_estimate.log \
-	  | grep '^ir_estimate:' > $@.new
+# static IR drop of each instance's workload activity against the tile's share
+$(TILE)/5_finish.ir.txt: $(IR_BUILD)/tile/done flow/tile/ir_estimate.tcl signoff/xbar_tile.limits.toml
+	set -o pipefail; IR_BUILD=$(IR_BUILD) IR_TILES="$(IR_TILES)" TILE_LIMITS=signoff/xbar_tile.limits.toml \
+	  tclsh flow/tile/ir_estimate.tcl 2>&1 | tee $(TILE)/logs/ir_estimate.log | grep '^ir_estimate:' > $@.new
 	mv $@.new $@
 	cat $@
 

@@ -106,11 +106,87 @@ holds the table. Both are written by ``make ir-maps``.
 
 Each level is analysed at its own power and scaled by 1.25, since the grid
 is linear. The tile's figure is its worst cell with its crossings held at
-the nominal supply, and it is added to the fabric's figure wherever that
-worst cell lies, so each sum is an upper bound for the fabric figure it
-uses. That fabric figure is the voltage at the tile's supply terminal in
-the fabric's analysis, which takes the tile's whole current at that one
-terminal, tied to every M6 strap of the abstract. It is close to the mean
-over the straps rather than the worst point under the tile, and it rests
-on an estimate, as does the activity propagated from the registers. Glitch
-power, dynamic drop and electromigration are not checked.
+the nominal supply. In this run the fabric's figure was the voltage at the
+tile's one supply terminal, which the fabric's analysis ties to every M6
+strap of the abstract and at which it takes the tile's whole current. It
+is no drop at any crossing, so the sum bounded nothing. The next section
+replaces it. Glitch power, dynamic drop and electromigration are not
+checked.
+
+Worst feed point under each instance
+------------------------------------
+
+The fabric's analysis now feeds each tile where the fabric feeds it in the
+layout, at the 145 VDD and 180 VSS crossings of its M7 straps with the
+tile's M6 straps. The tile's own analysis writes the current that each
+crossing supplies, summed over the wire pieces that leave the crossing's
+square. The fabric's analysis takes the tile's supply pins off the nets
+and places a stand-in cell on the M6 landing of the fabric's via stack at
+each crossing, which draws that current. The run stops when the currents
+of an instance differ from its power by more than 1%, when a stand-in cell
+does not reach the grid, or when the map finds a tile terminal or a
+missing crossing in the fabric's voltage file.
+
+A cell's drop is its drop with the crossings held at nominal plus a
+weighted mean of the crossing drops, with weights that add up to one. The
+worst crossing plus the tile's worst cell therefore bounds every cell of
+the instance, for the crossing drops that the fabric's analysis gives.
+Those drops rest on the currents of the tile's own analysis. The tile's
+straps, which would carry some current from a poorly fed crossing to a
+better fed one, are left out of the fabric's network. ``ir_maps.py`` prints
+this meaning with the table and writes it into ``report.txt``.
+
+The run used the same layouts and workload dump as the section above,
+``make ir-maps`` took 76 s, and the tile's part 23 s. Figures are at 1.25
+times the workload's power, and the tile's own drop is 1.54 mV on VDD and
+1.09 mV on VSS for every instance.
+
+======  =====  =============  =============  ===========  ======  ======
+Output  Net    Terminal (mV)  Worst feed     Mean feed    Total   Total
+                              (mV)           (mV)         before  after
+======  =====  =============  =============  ===========  ======  ======
+0       VDD    1.12           1.05           0.75         0.380%  0.370%
+0       VSS    2.10           2.25           0.91         0.456%  0.478%
+1       VDD    1.28           1.26           0.86         0.402%  0.400%
+1       VSS    1.11           1.18           0.83         0.315%  0.324%
+2       VDD    1.28           1.25           0.86         0.402%  0.398%
+2       VSS    1.28           1.37           0.85         0.339%  0.351%
+3       VDD    1.22           1.17           0.75         0.394%  0.387%
+3       VSS    1.09           1.12           0.77         0.312%  0.316%
+4       VDD    1.68           1.70           0.96         0.460%  0.463%
+4       VSS    1.07           1.13           0.80         0.309%  0.318%
+5       VDD    1.27           1.23           0.88         0.402%  0.395%
+5       VSS    1.28           1.35           0.84         0.339%  0.349%
+6       VDD    1.37           1.32           0.89         0.416%  0.409%
+6       VSS    1.27           1.34           0.87         0.338%  0.348%
+7       VDD    1.30           1.28           0.87         0.406%  0.403%
+7       VSS    1.34           1.44           0.79         0.348%  0.362%
+Fabric  VDD    7.22           7.25                        1.031%  1.035%
+Fabric  VSS    8.17           8.21                        1.167%  1.173%
+======  =====  =============  =============  ===========  ======  ======
+
+The terminal was not near the mean of the crossings. It lay within 7% of
+the worst one, above it on VDD at seven instances and below it on VSS at
+all eight. The worst instance is now output 0 on VSS at 0.478% against 3%.
+The fabric's own cells rose by up to 0.5% because the tiles' current enters
+the grid at the crossings.
+
+Tile check in the flow
+----------------------
+
+The tile's finish stage used to print a drop at an input activity of 0.5,
+which no workload gives, next to the tile's share and without a verdict
+(0.417% on VDD against 0.4%). It now reads the analysis above, with each
+instance's own activity from the workload's dump, and the stage fails when
+an instance exceeds the tile's ``ir_drop_pct`` in its sign-off limits. The
+dump comes from an RTL simulation and needs no fabric layout.
+
+::
+
+   ir_estimate: VDD worst drop 1.23 mV, 0.176% at tile_0 with the workload's activity, limit 0.4%: PASS
+   ir_estimate: VSS worst drop 0.88 mV, 0.125% at tile_1 with the workload's activity, limit 0.4%: PASS
+
+Sign-off read 0.89 mV (0.127%) on VDD and 0.68 mV on VSS for the same
+layout at 3.18 mW, where this analysis draws 3.38 mW. Sign-off takes each
+cell's power from simulating the routed netlist, and the gap in the worst
+drop, 38% on VDD, is larger than the 6% in power. It was not traced.

@@ -286,50 +286,23 @@ judge clock_pin [expr {[lindex [dict get $pin_place clk] 0] eq "west" && abs($cl
 # pins: edge, order and layer as the pin order lists them
 # An unreadable row fails the item rather than stopping the check, so that
 # the other items still report.
+set project_dir [file normalize [file join [file dirname [info script]] ..]]
+source $project_dir/flow/common/pin_order.tcl
 if {[info exists ::env(TILE_PIN_ORDER)]} {
   set order_file $::env(TILE_PIN_ORDER)
 } else {
-  set order_file [file normalize [file join [file dirname [info script]] .. flow tile pin_order.txt]]
+  set order_file $project_dir/flow/tile/pin_order.txt
 }
-set listing_faults {}
+set pin_order [read_pin_order $order_file]
+set listing_faults [dict get $pin_order faults]
 set listed_edge [dict create]
 set listed_layer [dict create]
-set listed_rows [dict create]
-if {[catch {open $order_file r} handle]} {
-  lappend listing_faults "cannot open $order_file"
-} else {
-  set line_number 0
-  set header_seen 0
-  while {[gets $handle line] >= 0} {
-    incr line_number
-    set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#"} {
-      continue
-    }
-    if {!$header_seen} {
-      if {[regexp -all -inline {\S+} $line] ne {edge order layer name}} {
-        lappend listing_faults "line $line_number is no header"
-      }
-      set header_seen 1
-      continue
-    }
-    if {![regexp {^(north|south|west|east)\s+([1-9]\d*)\s+(\S+)\s+(\S+)$} $line -> edge order layer name]} {
-      lappend listing_faults "line $line_number unreadable"
-      continue
-    }
-    if {[dict exists $listed_edge $name]} {
-      lappend listing_faults "$name listed twice"
-      continue
-    }
-    dict set listed_edge $name $edge
-    dict set listed_layer $name $layer
-    dict lappend listed_rows $edge [list $order $name]
-  }
-  close $handle
-  if {[dict size $listed_edge] == 0} {
-    lappend listing_faults "no pins listed"
-  }
+foreach row [dict get $pin_order rows] {
+  lassign $row edge order layer name
+  dict set listed_edge $name $edge
+  dict set listed_layer $name $layer
 }
+set listed_order [pin_order_edges [dict get $pin_order rows]]
 
 # compare each listed pin with its placed one
 dict for {name edge} $listed_edge {
@@ -353,18 +326,8 @@ dict for {name place} $pin_place {
 
 # compare the order along each edge
 foreach edge {north south west east} {
-  set listed_names {}
-  set expected 1
-  if {[dict exists $listed_rows $edge]} {
-    foreach row [lsort -integer -index 0 [dict get $listed_rows $edge]] {
-      if {[lindex $row 0] != $expected} {
-        lappend listing_faults "$edge order $expected missing from the list"
-        set expected [lindex $row 0]
-      }
-      incr expected
-      lappend listed_names [lindex $row 1]
-    }
-  }
+  set listed_names [dict get $listed_order $edge names]
+  lappend listing_faults {*}[dict get $listed_order $edge faults]
   set axis [expr {$edge in {north south} ? 2 : 3}]
   set placed {}
   dict for {name place} $pin_place {

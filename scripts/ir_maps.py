@@ -12,6 +12,9 @@ import tomllib
 import numpy
 
 NETS = ("VDD", "VSS")
+FEED = re.compile(r"ir_feed_(\d+)_(VDD|VSS)_\d+$")
+MEANING = ("an instance's figure is the worst of its feed points in the fabric plus its worst cell "
+           "with the feeds held at nominal, which bounds its worst cell")
 
 # viridis, sampled at five points
 PALETTE = ((0x44, 0x01, 0x54), (0x3b, 0x52, 0x8b), (0x21, 0x91, 0x8c), (0x5e, 0xc9, 0x62), (0xfd, 0xe7, 0x25))
@@ -43,6 +46,11 @@ def read_drops(path, nominal):
     if not drops:
         fail(f"{path} has no pin voltage")
     return names, numpy.array(points), numpy.array(drops)
+
+
+def count_lines(path):
+    with open(need(path)) as source:
+        return sum(1 for line in source if line.strip())
 
 
 def total_power(path):
@@ -274,17 +282,26 @@ def main():
     print(f"ir_maps: fabric's own cells {fabric_own * 1e3:.2f} mW, tiles "
           + ", ".join(f"{tile_power[output] * 1e3:.3f}" for output in sorted(tile_power)) + " mW")
 
-    # fabric drops, at the tiles' terminals and over its own cells
+    # fabric drops, at the tiles' feed points and over its own cells
+    # Each tile draws at its own feed points, so a tile terminal in the
+    # voltage file means that the analysis predates them.
     fabric = {}
     at_tile = {}
     for net in NETS:
         names, points, drops = read_drops(f"{args.ir_dir}/fabric/{net}.csv", nominal[net])
-        is_tile = numpy.array([name in tile_names for name in names])
-        at_tile[net] = {name: drop for name, drop in zip(numpy.array(names)[is_tile], drops[is_tile])}
-        missing = tile_names - set(at_tile[net])
-        if missing:
-            fail(f"the fabric's {net} analysis has no terminal of {', '.join(sorted(missing))}")
-        fabric[net] = (points[~is_tile], drops[~is_tile])
+        terminals = tile_names & set(names)
+        if terminals:
+            fail(f"the fabric's {net} analysis still draws at the terminal of {', '.join(sorted(terminals))}")
+        feeds = [FEED.match(name) for name in names]
+        owner = numpy.array([int(found.group(1)) if found and found.group(2) == net else -1 for found in feeds])
+        for output, *_ in tiles:
+            expected = count_lines(f"{args.ir_dir}/tile/tile_{output}.{net}.feeds.csv")
+            mine = owner == output
+            if mine.sum() != expected:
+                fail(f"the fabric's {net} analysis has {mine.sum()} feed points of tile {output}, its own analysis {expected}")
+            at_tile[net, output] = (points[mine], drops[mine])
+        is_feed = numpy.array([found is not None for found in feeds])
+        fabric[net] = (points[~is_feed], drops[~is_feed])
 
     # tile drops
     own = {}
@@ -297,7 +314,7 @@ def main():
     rows = []
     for output, instance, x, y, orientation in tiles:
         for net in NETS:
-            fabric_mv = at_tile[net][instance] * to_mv
+            fabric_mv = at_tile[net, output][1].max() * to_mv
             own_mv = own[output, net][1].max() * to_mv
             total = fabric_mv + own_mv
             rows.append((instance.replace("\\", ""), net, fabric_mv, own_mv, total, 100.0 * total / 1e3 / args.volts))
@@ -307,7 +324,7 @@ def main():
     os.makedirs(args.out_dir, exist_ok=True)
     with open(f"{args.out_dir}/table.csv", "w", newline="") as out:
         table = csv.writer(out)
-        table.writerow(["instance", "net", "fabric mV", "own mV", "total mV", "%", "limit %"])
+        table.writerow(["instance", "net", "fabric worst feed mV", "own worst mV", "total mV", "%", "limit %"])
         for instance, net, fabric_mv, own_mv, total, percent in rows:
             table.writerow([instance, net, f"{fabric_mv:.2f}", f"{own_mv:.2f}", f"{total:.2f}", f"{percent:.3f}", f"{budget:.2f}"])
 
@@ -325,12 +342,12 @@ def main():
         for net in NETS:
             points, drops = own[output, net]
             placed = place(points, x, y, tile_width, tile_height, orientation)
-            total = (drops + at_tile[net][instance]) * to_mv
+            total = (drops + at_tile[net, output][1].max()) * to_mv
             grid = bin_max(placed, total, box, 1.08)
             panels.append((f"{net}  worst {total.max():.2f} mV, {100 * total.max() / 1e3 / args.volts:.3f}%",
                            box, grid, [], bump_boxes))
         name = instance.replace("\\", "")
-        title = [f"{name}  output {output}, {orientation}, {args.scale:g} x workload power",
+        title = [f"{name}  output {output}, {orientation}, {args.scale:g} x workload power, own drop + worst feed",
                  f"bump grid offset ({dx:.2f}, {dy:.2f}) um from lower left, {net_at} there",
                  f"pitch {args.bump_pitch:g} um, pads white VDD, red VSS"]
         draw(f"{args.out_dir}/tile_{output}.png", title, panels, tile_scale_mv, 640)
@@ -339,17 +356,13 @@ def main():
     dx, dy, net_at = bump_offset(bumps, die[0], die[1], args.bump_pitch)
     for net in NETS:
         points, drops = fabric[net]
-        tile_points = []
-        tile_drops = []
-        for _, instance, x, y, _ in tiles:
-            xs, ys = numpy.meshgrid(numpy.arange(x + 1, x + tile_width, 2.0), numpy.arange(y + 1, y + tile_height, 2.0))
-            tile_points.append(numpy.column_stack((xs.ravel(), ys.ravel())))
-            tile_drops.append(numpy.full(xs.size, at_tile[net][instance]))
-        grid = bin_max(numpy.vstack([points] + tile_points), numpy.concatenate([drops] + tile_drops) * to_mv, die, 2.0)
+        feed_points = [at_tile[net, output][0] for output, *_ in tiles]
+        feed_drops = [at_tile[net, output][1] for output, *_ in tiles]
+        grid = bin_max(numpy.vstack([points] + feed_points), numpy.concatenate([drops] + feed_drops) * to_mv, die, 2.0)
         worst = drops.max() * to_mv
         panels.append((f"{net}  cells' worst {worst:.2f} mV, {100 * worst / 1e3 / args.volts:.3f}%",
                        die, grid, outlines, bump_boxes))
-    title = [f"xbar_fabric own cells, {args.scale:g} x workload power, tiles at their terminal",
+    title = [f"xbar_fabric own cells, {args.scale:g} x workload power, tiles at their feed points",
              f"bump grid offset ({dx:.2f}, {dy:.2f}) um from lower left, {net_at} there",
              f"pitch {args.bump_pitch:g} um, pads white VDD, red VSS"]
     draw(f"{args.out_dir}/fabric.png", title, panels, fabric_scale_mv, 640)
@@ -372,8 +385,10 @@ def main():
             out.write(f"tile_{net}_worst_pct {max(own[o, net][1].max() for o in tile_power) * to_mv / 10 / args.volts:.3f} "
                       f"share {tile_share:.2f}\n")
         out.write(f"worst {worst[0]} {worst[1]} {worst[5]:.3f}\n")
+        out.write(f"meaning {MEANING}\n")
     for instance, net, fabric_mv, own_mv, total, percent in rows:
         print(f"ir_maps: {instance:<18} {net} fabric {fabric_mv:6.2f} + own {own_mv:6.2f} = {total:6.2f} mV, {percent:.3f}%")
+    print(f"ir_maps: {MEANING}")
     print(f"ir_maps: worst {worst[0]} {worst[1]} at {worst[5]:.3f}% against {budget:.2f}%, pictures and table in {args.out_dir}")
     if worst[5] > budget:
         print("ir_maps: FAIL")

@@ -38,8 +38,6 @@ set tile(m5_pitch) 5.4
 set tile(m6_width) 0.416
 set tile(m6_pitch) 2.16
 set tile(supply_volts) 0.7
-set tile(ir_limit_pct) 0.4
-set tile(ir_input_activity) 0.5
 
 # fabric M7 straps over the tile
 # The pitch is 312 M7 tracks, and VSS lies half a pitch from VDD, so both

@@ -40,65 +40,32 @@ proc edge_tracks {db block edge layer_name} {
 }
 
 # read the pin order
+source $flow_dir/common/pin_order.tcl
 set order_file $flow_dir/tile/pin_order.txt
-set handle [open $order_file r]
-set order_rows [dict create]
-set listed [dict create]
-set line_number 0
-set header_seen 0
-while {[gets $handle line] >= 0} {
-  incr line_number
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
+set pin_order [read_pin_order $order_file]
+set faults [dict get $pin_order faults]
+foreach row [dict get $pin_order rows] {
+  if {[$block findBTerm [lindex $row 3]] eq "NULL"} {
+    lappend faults "[lindex $row 3] is no port of the design"
   }
-  if {!$header_seen} {
-    if {[regexp -all -inline {\S+} $line] ne {edge order layer name}} {
-      error "pins: $order_file line $line_number is no header of edge, order, layer and name"
-    }
-    set header_seen 1
-    continue
-  }
-  if {![regexp {^(north|south|west|east)\s+([1-9]\d*)\s+(\S+)\s+(\S+)$} $line -> edge order layer name]} {
-    error "pins: cannot read $order_file line $line_number: $line"
-  }
-  if {[$block findBTerm $name] eq "NULL"} {
-    error "pins: $order_file line $line_number names no port of the design: $name"
-  }
-  if {[dict exists $listed $name]} {
-    error "pins: $order_file lists $name twice"
-  }
-  dict set listed $name $edge
-  dict lappend order_rows $edge [list $order $layer $name]
 }
-close $handle
 
 # sort each edge and take its layer
-foreach edge {north south west east} {
-  if {![dict exists $order_rows $edge]} {
-    error "pins: $order_file lists no pins on the $edge edge"
+dict for {edge listing} [pin_order_edges [dict get $pin_order rows]] {
+  set layers [lsort -unique [dict get $listing layers]]
+  lappend faults {*}[dict get $listing faults]
+  if {![llength $layers]} {
+    lappend faults "no pins on the $edge edge"
+  } elseif {[llength $layers] != 1} {
+    lappend faults "$edge edge mixes layers $layers"
   }
-  set sorted [lsort -integer -index 0 [dict get $order_rows $edge]]
-  set names {}
-  set layers {}
-  set expected 1
-  foreach row $sorted {
-    lassign $row order layer name
-    if {$order != $expected} {
-      error "pins: $edge edge of $order_file has order $order where $expected was due"
-    }
-    incr expected
-    lappend names $name
-    lappend layers $layer
-  }
-  set layers [lsort -unique $layers]
-  if {[llength $layers] != 1} {
-    error "pins: $edge edge of $order_file mixes layers $layers"
-  }
-  set edge_names($edge) $names
+  set edge_names($edge) [dict get $listing names]
   set edge_layer($edge) [lindex $layers 0]
 }
-puts "pins: [dict size $listed] pins in order from $order_file"
+if {[llength $faults]} {
+  error "pins: $order_file: [join $faults {; }]"
+}
+puts "pins: [llength [dict get $pin_order rows]] pins in order from $order_file"
 
 # find the port widths
 set ports [bus_width $block crd_wr]
