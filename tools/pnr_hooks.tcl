@@ -13,3 +13,9 @@ set ::extra_options(clock_tree_synthesis) {-max_skew 20}
 proc fabric_router_setup {} {
   set_signoff_parts -noise_cures 0
 }
+
+# laypnr's hold repair also pads ends that already meet the margin. On the
+# fabric's global routes that took 4,710 hold cells for 478 ends that
+# needed 1.6 ns in all, so the fabric's hold repair keeps nothing in hand
+# beyond the margin.
+set ::extra_options(fabric_hold_repair) {-hold_missed_only}
