@@ -538,6 +538,10 @@ and FF.
      - ``cout_*``, with ``cout_ready`` in
      - 620 ps
      - 620 ps
+   * - Tile, functional mode
+     - ``scan_*``
+     - 625 ps
+     - 625 ps
    * - Fabric
      - ``in_*``, ``eg_*``, ``rst_n``
      - 500 ps

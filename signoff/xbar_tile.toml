@@ -45,7 +45,7 @@ output_ns = [0.0, 0.62]
 name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.625]
-output_ns = [0.0, 0.62]
+output_ns = [0.0, 0.625]
 
 # every port against the tester in shift mode
 [[timing.port]]
