@@ -128,7 +128,7 @@ $(FABRIC_BUILD)/2_groute.odb: $(FABRIC_BUILD)/stamps/2_groute.md5
 fabric-flat-timing: $(FABRIC_BUILD)/reports/$(FLAT_STAGE).flat_ss.txt $(FABRIC_BUILD)/reports/$(FLAT_STAGE).flat_ff.txt
 
 $(FABRIC_BUILD)/stamps/$(FLAT_STAGE).flat.md5: FORCE $(FABRIC_BUILD)/$(FLAT_STAGE).odb $(TILE_FLAT_NETLIST) $(TILE_FLAT_SPEF) \
-  $(FABRIC_SDC) flow/common/platform.tcl scripts/flat_timing.tcl
+  $(FABRIC_SDC) flow/common/platform.tcl scripts/timing_common.tcl scripts/flat_timing.tcl
 	$(fabric_stamp)
 
 $(FABRIC_BUILD)/reports/$(FLAT_STAGE).flat_%.txt: $(FABRIC_BUILD)/stamps/$(FLAT_STAGE).flat.md5
@@ -152,7 +152,7 @@ endef
 fabric-cts: $(FABRIC_BUILD)/3_cts.odb
 
 $(FABRIC_BUILD)/stamps/3_cts.md5: FORCE $(FABRIC_BUILD)/2_place.odb $(TILE_LIB_SS) $(TILE_CLOCKS) $(FABRIC_COMMON) flow/fabric/3_cts.tcl \
-  flow/fabric/scan_stitch.tcl $(PNR_HOOKS)
+  flow/fabric/scan_stitch.tcl flow/fabric/hold_classes.tcl $(PNR_HOOKS)
 	$(fabric_stamp)
 
 $(FABRIC_BUILD)/3_cts.odb: $(FABRIC_BUILD)/stamps/3_cts.md5
@@ -162,7 +162,7 @@ $(FABRIC_BUILD)/3_cts.odb: $(FABRIC_BUILD)/stamps/3_cts.md5
 fabric-route: $(FABRIC_BUILD)/4_route.odb
 
 $(FABRIC_BUILD)/stamps/4_route.md5: FORCE $(FABRIC_BUILD)/3_cts.odb $(FABRIC_COMMON) flow/fabric/4_route.tcl flow/fabric/congestion_map.tcl \
-  flow/fabric/groute_layers.tcl flow/fabric/4_route_eco.tcl $(PNR_HOOKS)
+  flow/fabric/groute_layers.tcl flow/fabric/4_route_eco.tcl flow/fabric/hold_classes.tcl flow/fabric/route_passes.tcl $(PNR_HOOKS)
 	$(fabric_stamp)
 
 # The repair of slow nets reads the routed layout back in its own run

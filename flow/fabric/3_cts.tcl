@@ -22,6 +22,7 @@ set_dont_use $dont_use_cells
 set_wire_rc -signal -layer $fabric(estimate_layer)
 set_routing_layers -signal $fabric(signal_layers) -clock $fabric(clock_layers)
 source $flow_dir/fabric/reports.tcl
+source $flow_dir/fabric/hold_classes.tcl
 
 # tile rows and the spine's axis
 set tile_master [$db findMaster $fabric(tile_master)]
@@ -148,6 +149,31 @@ set cts_options [list \
   -max_skew $fabric(cts_max_skew)]
 clock_tree_synthesis -clk_nets $gated_nets {*}$cts_options
 clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] {*}$cts_options
+
+# lighten the clock gates' loads
+# The tree builder puts a wide buffer behind each clock gate, whose input
+# pin is twice a plain BUFx12's. Behind the weakest gate that took the
+# edge to 78.7 ps at SS on the routed fabric, over the 75 ps that the
+# clock paths allow.
+set gate_roots 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUFx(24|16f|12f)_} [[$load getMaster] getName]]} {
+      replace_cell [get_cells [$load getName]] $fabric(gate_root_buffer)
+      set_dont_touch [get_cells [$load getName]]
+      incr gate_roots
+    }
+  }
+}
+puts "cts: $gate_roots buffers behind clock gates made $fabric(gate_root_buffer)"
 detailed_placement
 
 # delay the tiles and the credit registers
@@ -273,6 +299,15 @@ foreach pin [get_fanin -to [get_pins g_tile*/cin_*] -startpoints_only -flat] {
   set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
   dict set broadcast_clocks [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin] $clock_pin
 }
+
+# The skid buffers' entries feed the broadcast registers through a mux
+# alone, so they take the same target, each leaf net as a group.
+foreach cell [get_cells -filter "ref_name =~ SDFH*" *] {
+  if {[string match *u_skid.g_entry* [get_full_name $cell]]} {
+    set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
+    dict set broadcast_clocks [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin] $clock_pin
+  }
+}
 proc clock_groups {} {
   global credit_clocks broadcast_clocks
   set groups {}
@@ -322,8 +357,37 @@ puts "cts: $balanced groups delayed, boundary registers [format %.1f $early] to 
 # repair setup, then hold with a margin at the fast corner
 repair_design
 repair_timing -setup -skip_pin_swap
+write_hold_classes $out/reports/3_cts.hold_before.txt ff $fabric(hold_margin)
+
+# delay the ingress data at the port buffers
+# Each in_data and in_dest bit feeds both entries of its skid buffer, whose
+# clock comes after the mean arrival that the port's budget counts from, and
+# the derates leave no common path with it. A delay cell in place of the port
+# buffer serves every entry of the bit, where hold repair puts one in front
+# of each entry. The need is taken with the allowance that the global routes
+# have been seen to add to the entries' clock.
+set port_delays 0
+foreach port [get_ports {in_data* in_dest*}] {
+  set buffer_pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  if {[llength $buffer_pin] != 1} {
+    continue
+  }
+  set buffer [get_cells -of_objects $buffer_pin]
+  set output [get_pins -of_objects $buffer -filter "direction == output"]
+  foreach master $fabric(port_delay_cells) {
+    if {[get_property $output slack_min] >= $fabric(hold_margin) + $fabric(port_delay_allowance)} {
+      break
+    }
+    replace_cell $buffer $master
+  }
+  if {![string match BUF* [get_property $buffer ref_name]]} {
+    incr port_delays
+  }
+}
+puts "cts: $port_delays ingress port buffers made delay cells"
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $fabric(hold_margin) -max_buffer_percent $fabric(hold_buffer_percent)
+repair_timing -hold -hold_margin $fabric(hold_margin) -max_buffer_percent $fabric(hold_buffer_percent) \
+  {*}[extra_options fabric_hold_repair]
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
@@ -335,6 +399,7 @@ write_stage_reports $out/reports/3_cts
 foreach corner {ss ff} {
   puts "cts: $corner setup WNS [format %.1f [worst_slack -corner $corner -max]] ps, hold WNS [format %.1f [worst_slack -corner $corner -min]] ps"
 }
+write_hold_classes $out/reports/3_cts.hold_after.txt ff $fabric(hold_margin)
 report_clock_skew -digits 1 > $out/reports/3_cts.skew.txt
 report_clock_latency -digits 1 > $out/reports/3_cts.latency.txt
 report_cts -out_file $out/reports/3_cts.tree.txt

@@ -22,6 +22,8 @@ source $flow_dir/common/rc.tcl
 set_dont_use $dont_use_cells
 set_max_transition -clock_path $fabric(clock_slew_build) [all_clocks]
 source $flow_dir/fabric/reports.tcl
+source $flow_dir/fabric/hold_classes.tcl
+source $flow_dir/fabric/route_passes.tcl
 
 # global route
 # Route without timing, as the trial route does, so that both find the
@@ -72,8 +74,10 @@ foreach net [get_nets *_far_net] {
 puts "route: $opened far nets opened to repair"
 repair_design
 repair_timing -setup -skip_pin_swap
+write_hold_classes $out/reports/4_route.hold_before.txt ff $fabric(hold_margin)
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $fabric(hold_margin) -max_buffer_percent $fabric(hold_buffer_percent)
+repair_timing -hold -hold_margin $fabric(hold_margin) -max_buffer_percent $fabric(hold_buffer_percent) \
+  {*}[extra_options fabric_hold_repair]
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
@@ -95,23 +99,9 @@ if {$antennas > 0} {
 }
 
 # detailed route
-detailed_route \
-  -bottom_routing_layer [lindex [split $fabric(signal_layers) -] 0] \
-  -top_routing_layer [lindex [split $fabric(signal_layers) -] end] \
-  -output_drc $out/reports/4_route.drc.rpt \
-  -verbose 1
-
-# violations left
-set violations 0
-if {[file exists $out/reports/4_route.drc.rpt]} {
-  set handle [open $out/reports/4_route.drc.rpt r]
-  while {[gets $handle line] >= 0} {
-    if {[string match "*violation type*" $line]} {
-      incr violations
-    }
-  }
-  close $handle
-}
+# Nets left with a violation lose their wires and are routed again, with
+# the others in place.
+set violations [route_in_passes $block $out/reports/4_route.drc.rpt route $fabric(route_passes)]
 puts "route: $violations routing violations"
 
 # antennas after routing

@@ -78,9 +78,15 @@ set fabric(cts_cluster_size) 24
 set fabric(cts_cluster_diameter) 20
 set fabric(cts_max_skew) 20
 set fabric(clock_slew_build) 75
+set fabric(gate_root_buffer) BUFx12_ASAP7_75t_SL
 set fabric(clock_offset_buffer) BUFx6f_ASAP7_75t_L
 set fabric(clock_balance_window) 12
-set fabric(hold_margin) 10
+# Sign-off's extraction read the routed fabric's hold slack at FF between
+# 6.7 ps below and 6.9 ps above the router's, per endpoint, on 11,475
+# endpoints under 60 ps (1% below -4.1 ps). The margin covers the worst.
+set fabric(hold_margin) 7
+set fabric(port_delay_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set fabric(port_delay_allowance) 10
 set fabric(hold_buffer_percent) 60
 
 # finishing
@@ -115,6 +121,16 @@ set fabric(routed_slew_open) 300
 # Each pass after the first reroutes the nets that the last left open or
 # shorted. Two left 26 of 254 on one layout.
 set fabric(eco_route_passes) 4
+
+# The repair after routing sees its new nets on estimates. Aimed at the
+# margin, the routed fabric then read 2.5 ps under it, so the repair aims
+# this much further.
+set fabric(eco_hold_allowance) 5
+set fabric(eco_hold_cell) HB1xp67_ASAP7_75t_L
+
+# The first route of the fabric gets as many passes. A small change in the
+# clock tree stage once left 232 violations over a tile's edge.
+set fabric(route_passes) 4
 
 # placement
 set fabric(place_density) 0.55
