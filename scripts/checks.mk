@@ -27,7 +27,8 @@ signoff-fabric: fabric-finish
 	signoff run signoff/xbar_fabric.toml
 
 own-checks: tile-check-floorplan scan-sim-tile scan-sim-fabric sim-xcheck fabric-flat-timing-final fabric-ir-map-signoff \
-  fabric-clock-skew vt-share-final ir-maps fabric-cell-classes fabric-timing-compare
+  fabric-clock-skew vt-share-final ir-maps fabric-cell-classes fabric-timing-compare clock-slew-final \
+  fabric-hold-extraction
 
 # flat timing of the routed fabric with the routed tiles
 .PHONY: fabric-flat-timing-final
