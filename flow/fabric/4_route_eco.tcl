@@ -76,19 +76,50 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-set before [dict create]
-foreach net [$block getNets] {
-  dict set before [$net getName] [net_pins $net]
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+
+# Note every net's pins and lock the placed cells ahead of an edit
+proc edit_begin {} {
+  global block before locked
+  set before [dict create]
+  foreach net [$block getNets] {
+    dict set before [$net getName] [net_pins $net]
   }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
 }
+
+# Place the new cells, free the others, and take the wires off every net
+# whose pins changed or moved. Returns the count of those nets.
+proc edit_end {} {
+  global block before locked
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set rewired 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rewired
+  }
+  global_route -end_incremental
+  return $rewired
+}
+
 set cells_before [llength [$block getInsts]]
-global_route -start_incremental
+edit_begin
 set_dont_touch [get_nets *]
 if {[llength $slow_nets]} {
   unset_dont_touch $slow_nets
@@ -102,23 +133,7 @@ if {[llength $hold_nets]} {
   set_dont_use $hold_cells
 }
 unset_dont_touch [get_nets *]
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-set rewired 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rewired
-}
-global_route -end_incremental
+set rewired [edit_end]
 puts "route_eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added on the slow and hold nets, $rewired nets to route again"
 
 # route the changed nets
@@ -153,22 +168,10 @@ set misses [find_timing_paths -path_delay min -corner ff \
 puts "route_eco: [llength $misses] endpoints under the hold margin and allowance on the extracted wires"
 if {[llength $misses]} {
   set miss_pins [lmap end $misses {$end pin}]
-  set before [dict create]
-  foreach net [$block getNets] {
-    dict set before [$net getName] [net_pins $net]
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  global_route -start_incremental
+  edit_begin
   unset_dont_use $hold_cells
   set miss_nets [lsort -unique [lmap pin $miss_pins {get_full_name [get_nets -of_objects $pin]}]]
   foreach name $miss_nets {
-    set box [[sta::sta_to_db_pin [lindex $miss_pins 0]] getBBox]
     set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
     set x 0.0
     set y 0.0
@@ -183,21 +186,7 @@ if {[llength $misses]} {
   }
   puts "route_eco: [llength $miss_nets] delay cells on the nets of those endpoints"
   set_dont_use $hold_cells
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
+  edit_end
   set violations [route_in_passes $block $out/reports/4_route_eco.drc.rpt route_eco $fabric(eco_route_passes)]
   if {$violations > 0} {
     puts "route_eco: the hold cells at the pins did not route, $out/4_route.odb kept as the first route left it"
