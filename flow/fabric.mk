@@ -162,13 +162,17 @@ $(FABRIC_BUILD)/3_cts.odb: $(FABRIC_BUILD)/stamps/3_cts.md5
 fabric-route: $(FABRIC_BUILD)/4_route.odb
 
 $(FABRIC_BUILD)/stamps/4_route.md5: FORCE $(FABRIC_BUILD)/3_cts.odb $(FABRIC_COMMON) flow/fabric/4_route.tcl flow/fabric/congestion_map.tcl \
-  flow/fabric/groute_layers.tcl flow/fabric/4_route_eco.tcl flow/fabric/hold_classes.tcl flow/fabric/route_passes.tcl $(PNR_HOOKS)
+  flow/fabric/groute_layers.tcl flow/fabric/4_route_eco.tcl flow/fabric/4_route_hold.tcl flow/fabric/hold_classes.tcl \
+  flow/fabric/route_passes.tcl $(PNR_HOOKS)
 	$(fabric_stamp)
 
-# The repair of slow nets reads the routed layout back in its own run
+# The repair of slow nets and hold misses, then the delay cells at hold
+# misses, read the routed layout back in runs of their own
 $(FABRIC_BUILD)/4_route.odb: $(FABRIC_BUILD)/stamps/4_route.md5
 	$(call fabric_checked_stage,flow/fabric/4_route.tcl,4_route)
 	set -o pipefail; $(FABRIC_ENV) $(PNR) flow/fabric/4_route_eco.tcl 2>&1 | tee $(FABRIC_BUILD)/logs/4_route_eco.log \
+	  || { rm -f $(FABRIC_BUILD)/4_route.odb; exit 1; }
+	set -o pipefail; $(FABRIC_ENV) $(PNR) flow/fabric/4_route_hold.tcl 2>&1 | tee $(FABRIC_BUILD)/logs/4_route_hold.log \
 	  || { rm -f $(FABRIC_BUILD)/4_route.odb; exit 1; }
 
 # fill, views, GDS and pictures

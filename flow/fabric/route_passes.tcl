@@ -1,4 +1,4 @@
-# Detailed routing in passes
+# Detailed routing in passes, and edits of a routed layout
 
 # Count the violations of a router report and name their nets
 proc route_violations {report} {
@@ -59,4 +59,54 @@ proc route_in_passes {block report label passes} {
     global_route -end_incremental
   }
   return $violations
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$box xMin] [$box yMin]]
+  }
+  return [lsort $pins]
+}
+
+# Note every net's pins and lock the placed cells ahead of an edit
+proc edit_begin {} {
+  global block before locked
+  set before [dict create]
+  foreach net [$block getNets] {
+    dict set before [$net getName] [net_pins $net]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+}
+
+# Place the new cells, free the others, and take the wires off every net
+# whose pins changed or moved. Returns the count of those nets.
+proc edit_end {} {
+  global block before locked
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set rewired 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rewired
+  }
+  global_route -end_incremental
+  return $rewired
 }

@@ -122,9 +122,9 @@ set fabric(routed_slew_open) 300
 # shorted. Two left 26 of 254 on one layout.
 set fabric(eco_route_passes) 4
 
-# The repair after routing sees its new nets on estimates. Aimed at the
-# margin, the routed fabric then read 2.5 ps under it, so the repair aims
-# this much further.
+# Routing the nets of a repair again took up to 2.5 ps of hold off nets
+# beside them, so the delay cells after routing go on every net this much
+# above the margin.
 set fabric(eco_hold_allowance) 5
 set fabric(eco_hold_cell) HB1xp67_ASAP7_75t_L
 
