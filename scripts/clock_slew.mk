@@ -15,12 +15,18 @@ CLOCK_SLEW_SUMMARIES := \
     $(TILE)/reports/5_finish.clock_slew_$(corner)_$(mode).txt \
     $(FABRIC_BUILD)/reports/5_finish.clock_slew_$(corner)_$(mode).txt))
 
-.PHONY: clock-slew-final
+CLOCK_SLEW_JOBS ?= 4
 
-# Every corner of the platform must have been checked, and every summary must
-# end in a verdict. A summary that failed stays in place, so that the target
-# fails again until the layout changes.
-clock-slew-final: $(CLOCK_SLEW_SUMMARIES)
+.PHONY: clock-slew-final clock-slew-summaries
+
+clock-slew-summaries: $(CLOCK_SLEW_SUMMARIES)
+
+# The sessions run side by side, and every one runs even where another
+# fails. Every corner of the platform must have been checked, and every
+# summary must end in a verdict. A summary that failed stays in place, so
+# that the target fails again until the layout changes.
+clock-slew-final:
+	-$(MAKE) -k -j $(CLOCK_SLEW_JOBS) THREADS=2 clock-slew-summaries
 	@platform=$$(echo 'source flow/common/platform.tcl; puts $$corners' | PLATFORM_DIR=$(PLATFORM_DIR) tclsh); \
 	if [ $$? -ne 0 ] || [ -z "$$platform" ]; then echo "clock-slew-final: cannot read the platform's corners"; exit 1; fi; \
 	for corner in $$platform; do \
