@@ -111,7 +111,7 @@ set rows {
   clock_htree  {clock trunk and H-tree}      {^clock_(trunk_(top|middle|centre)|branch_(north|south)|tap_\d+)$} {cts}
   clock_offset {clock offset buffers}        {^clock_(offset(_tile_)?|balance)\d*$}                              {cts}
   clock_tree   {clock tree cells}            {^clk(buf|inv|load|gate)_}                                   {cts}
-  hold         {hold cells}                  {^hold\d+$}                                                  {cts route}
+  hold         {hold cells}                  {^hold(_eco)?\d+$}                                                  {cts route}
   repair       {repair buffers}              {^(load_slew|max_length|max_cap|fanout|rebuffer|split|wire|clone|gate_clone)\d+$} {place cts route}
 }
 set physical_masters {
