@@ -2,18 +2,18 @@ name,figure,value
 xbar_fabric,bench_min_output_gbps,128
 xbar_fabric,bench_workload_from_ns,84
 xbar_fabric,bench_workload_to_ns,2584
-xbar_fabric,cell_area_um2,6270.48
+xbar_fabric,cell_area_um2,5882.18
 xbar_fabric,core_area_um2,102744
 xbar_fabric,die_area_um2,104136
 xbar_fabric,excepted_endpoints,0
 xbar_fabric,exceptions,2
-xbar_fabric,hold_slack_ns,0.009601
+xbar_fabric,hold_slack_ns,0.008459
 xbar_fabric,period_ns,1.25
-xbar_fabric,power_mw,62.3983
-xbar_fabric,setup_slack_ns,0.064614
+xbar_fabric,power_mw,36.1273
+xbar_fabric,setup_slack_ns,0.104447
 xbar_fabric,synth_cells,15186
 xbar_fabric,timed_endpoints,49848
-xbar_fabric,wire_length_um,1.42002e+06
+xbar_fabric,wire_length_um,1.406e+06
 xbar_tile,bench_min_output_gbps,128
 xbar_tile,bench_workload_from_ns,84
 xbar_tile,bench_workload_to_ns,2584
