@@ -9,7 +9,7 @@ xbar_fabric,excepted_endpoints,0
 xbar_fabric,exceptions,2
 xbar_fabric,hold_slack_ns,0.008459
 xbar_fabric,period_ns,1.25
-xbar_fabric,power_mw,36.1273
+xbar_fabric,power_mw,61.5584
 xbar_fabric,setup_slack_ns,0.104447
 xbar_fabric,synth_cells,15186
 xbar_fabric,timed_endpoints,49848
