@@ -271,8 +271,13 @@ to the tile's own worst drop, both from the sign-off runs, scales the sum to
 1.25 times and writes ``build/xbar_fabric/reports/ir_map_signoff.txt``. The
 50 um bump pitch does not divide the 77.34 um tile pitch, so each instance
 sees the bumps at its own offset and has its own rows in the map. ``make
-ir-maps`` gives the same sums from each instance's own activity in the
-workload run, with a picture of each instance.
+ir-maps`` gives the sums from each instance's own activity in the workload
+run, with a picture of each instance. Its fabric figure for an instance is
+the drop at the worst of the tile's strap crossings, each drawing the
+current that the tile's own analysis gives it, and its tile figure is the
+tile's worst cell with its crossings held at the nominal voltage. The sum of
+the two bounds every cell of the instance. This is the map that the hand-off
+delivers and the one whose figures the README gives.
 
 Port budgets
 ------------

@@ -1,5 +1,89 @@
-Release notes, Octagon-XBAR 1.0
-===============================
+Release notes, Octagon-XBAR
+===========================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``0703903``. The RTL, the testbench and the tile's
+layout are those of release 1.0. The fabric's layout carries 38,744 cells
+of its own in place of 44,485, with 3,316 hold cells in place of 9,233,
+and a new own check reads the clock tree's slew on both levels' final
+layouts. Release 1.0 stays buildable: check out ``f8d292d`` and run ``make
+signoff``.
+
+What changed
+~~~~~~~~~~~~
+
+* The fabric's hold margin is 7 ps, from the measured difference between
+  the router's and sign-off's extraction (``make fabric-hold-extraction``).
+* Each ``in_data`` and ``in_dest`` port's first buffer becomes a delay cell
+  that serves both skid entries of its bit, and the skid entries are
+  balanced with the broadcast registers that they feed.
+* The router's hold repair keeps nothing in hand beyond the margin.
+* The fabric's first detailed route routes its violating nets again in
+  passes, and a stage after the repair of slow nets puts a delay cell ahead
+  of each net whose endpoint lies under the margin on the extracted wires.
+* The buffers behind the fabric's clock gates are BUFx12, which keeps the
+  clock tree's slew under 75 ps at SS.
+* Own checks: the clock-tree slew at every corner and mode on both levels,
+  and the hold margin against the extraction difference.
+* The tile's IR check reads each instance's drop at the workload's
+  activity, and the per-instance maps read the fabric's drop at each
+  tile's worst feed point.
+* The hand-off's functional SDCs hold ``scan_en`` low as signed off.
+* The tile's functional scan budget is the specification's 625 ps in its
+  sign-off configuration too.
+* Repeated code in the timing, hand-off, IR and pin order scripts is
+  written once.
+
+Verdicts
+~~~~~~~~
+
+``make signoff`` ran from a clean checkout of ``0703903`` with an empty
+``build/``, started at 16:09 and took 130 minutes at 8 threads (``runs/release_1_1.rst``).
+
+============  =============================  ====================================
+Level         Sign-off                       Main figures
+============  =============================  ====================================
+xbar_tile     SIGNOFF PASS, 28 checks        setup +200.6 ps, hold +5.5 ps, IR
+                                             0.127%, 3.18 mW, 7,240.2 um2
+xbar_fabric   SIGNOFF PASS, 30 checks        setup +104.4 ps, hold +8.5 ps, IR
+                                             0.746%, 61.6 mW, 104,136.2 um2
+============  =============================  ====================================
+
+Every own check passed, the clock-tree slew check (worst 74.6 ps at SS
+against 75 ps) and the hold margin check (sign-off at most 6.84 ps below
+the router, margin 7 ps) included, and ``make handoff`` wrote its
+manifest. The tile's layout is release 1.0's, byte for byte.
+
+Open items
+~~~~~~~~~~
+
+Both stand in ``signoff/pending``.
+
+* The fabric's global route leaves 106 tracks of overflow at the trial
+  route and 131 at the route stage, under the allowance of 200 tracks.
+  Whenever the clock tree stage changes, the first detailed route now ends
+  with violations at the tiles' top and bottom edges, where far nets drop
+  from M7 into the channels, and closes only when the violating nets are
+  routed again in passes. The cause at those edges is not found.
+* The fabric keeps 3,316 hold cells and 9,354 repair buffers. 5,178 of the
+  repair buffers lie on the broadcast trunks, which the Liberty slew limit
+  needs and the broadcast plan leaves to repair. Most hold cells stand in
+  front of skid entries whose port needs more delay than the largest delay
+  cell at the port gives.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+* What release 1.0 lists below, unchanged.
+* A second delay cell in series at the ports, and common clock leaves for
+  the skid entries and broadcast registers of one input.
+* The fabric's clock-tree slew is 74.6 ps at SS against 75 ps, at a leaf
+  buffer's input: little margin.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit ``f8d292d``. It delivers the buffered-crossbar
 fabric of the eight-port switch as RTL, constraints and a layout flow that
@@ -10,7 +94,7 @@ with ``make handoff``. The commits after it add these notes and the records
 of its run, and change no file that the build reads.
 
 What is delivered
------------------
+~~~~~~~~~~~~~~~~~
 
 ==============================  ================================================
 Item                            Where
@@ -33,7 +117,7 @@ of each extraction corner, the SDC of each mode as the views were timed,
 and the fabric's GDS with the tiles merged. None of them is committed.
 
 Verdicts
---------
+~~~~~~~~
 
 The closing ``make signoff`` ran from a clean checkout, in phases, and
 took about 95 minutes at 8 threads. The tile's phases ran at commit
@@ -60,7 +144,7 @@ maps, the fabric's cells by class and the timing with the tile's views
 against flat timing.
 
 Open items
-----------
+~~~~~~~~~~
 
 Both stand in ``signoff/pending``.
 
@@ -77,7 +161,7 @@ Both stand in ``signoff/pending``.
   44 ps after the launch.
 
 Not run or not checked
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 * Glitch power, dynamic drop and electromigration.
 * A Liberty view or abstract of the whole fabric. The fabric is delivered

@@ -45,10 +45,21 @@ closing 2          tile    GDS            +200.6      0         +5.5     0      
 closing 2          fabric  GDS            +62.9       0         +10.4    106/140   0    6,270        signoff_fabric.rst
 closing 3          tile    GDS            +200.6      0         +5.5     0         0    3,977        signoff_fabric.rst
 closing 3          fabric  GDS            +62.9       0         +10.4    106/140   0    6,270        signoff_fabric.rst
+E8                 fabric  GDS            +56.2       0         +8.6     106/140   0    6,270        fabric_cells.rst
+E9                 fabric  route          n/a         n/a       n/a      106/168   344  n/a          fabric_cells.rst
+E10                fabric  route          n/a         n/a       n/a      106/111   232  n/a          fabric_cells.rst
+E11                fabric  route          n/a         n/a       n/a      106/177   n/a  n/a          fabric_cells.rst
+E12                fabric  route          n/a         n/a       n/a      106/125   n/a  n/a          fabric_cells.rst
+E13                fabric  GDS            +79.6       0         -5.7     106/111   0    n/a          fabric_cells.rst
+E14                fabric  route          +79.6       0         +10.0    106/111   0    n/a          fabric_cells.rst
+E15                fabric  GDS            +41.8       0         +11.2    106/131   0    5,882        fabric_cells.rst
+closing 1.1        tile    GDS            +200.6      0         +5.5     0         0    3,977        release_1_1.rst
+closing 1.1        fabric  GDS            +104.4      0         +8.5     106/131   0    5,882        release_1_1.rst
 =================  ======  =============  ==========  ========  =======  ========  ===  ===========  ========================
 
 Area is the cell area without the tiles for the fabric. WNS marked (est.)
 is synthesis's own estimate. Overflow is the trial global route's up to F18
 and the route stage's own global route after it, and both, trial/route,
-from E0 on. The per-instance IR map
+from E0 on. E8 to E15 keep E4's placement, so their trial route is E4's.
+E11 and E12 were stopped in detailed routing. The per-instance IR map
 has its own record, ``ir_map.rst``.
