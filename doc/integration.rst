@@ -177,7 +177,8 @@ beside it, so with ``rst_n`` low for N cycles the fabric is in reset in
 cycles 1 to N and the tiles in cycles 2 to N + 1. Flops with a reset use it
 synchronously, and cell storage has no reset. The interface description,
 section Reset, gives what each port does in reset and in the first cycle
-after it.
+after it. Reset sets every bit of ``INGRESS_ENABLE``, so every ingress port
+is in service after it (see the section Ingress port enable).
 
 ``hreadyout`` is low while the fabric is in reset, unlike the AHB-Lite
 protocol's advice for a slave in reset, so that a master whose reset ends
@@ -216,7 +217,9 @@ netlists in ``build/``, writes each chain's length and inversions to
 ``build/scan/xbar_fabric/chains.txt``, and shifts a 512-bit pattern through
 all 16 chains at 10 ns in simulation. It passes only when each bit comes out
 as that table predicts, and ``make scan-sim-tile`` does the same for the
-tile. Take the chain lengths for your patterns from the table.
+tile. Take the chain lengths for your patterns from the table. Release 1.2
+adds nine flops to one fabric chain, which reverses that chain's inversion,
+so patterns written for release 1.1 no longer fit it.
 
 Power
 -----
@@ -322,6 +325,51 @@ to its own ``eg_*`` pin for the port buffer, the wire and the clock offset
 between the levels. ``make fabric-flat-timing-final`` times both levels flat
 and checks that the budgets add up.
 
+Ingress port enable
+-------------------
+
+``INGRESS_ENABLE`` at offset 0x120 of the register window holds one enable
+bit for each ingress port, and takes a single port out of service without
+the fabric's reset. The interface description, section Register map, gives
+its byte lanes, and section Handshakes the exact edges. Every bit is 1 after
+reset. A write sets all eight bits from ``hwdata[7:0]``, so read the
+register, change the bit and write the value back. If more than one agent
+drives the register, serialize their updates.
+
+To take port i out of service, clear bit i. Call E the edge that ends the
+write's data phase. The port can still hand over a cell at edge E and at
+edge E + 1, and none after that while the bit stays 0. The cells that the
+port has handed over are stamped, dispatched and delivered to their outputs
+as the credits allow. After edge E + 1 at most two of them are still in the
+port's skid buffer. The register has no status bit that tells when the port
+has drained. Wait for those cells at egress, or allow a fixed time with
+egress running, before you treat the port as empty. A cell whose output is
+stalled stays in the skid buffer until that output runs again.
+
+While the port is out of service, the fabric ignores its ``in_valid``,
+``in_data`` and ``in_dest``, so the port's source may drop or change them
+freely, for example while it is reset or brought up. Disabling a port does
+not affect the weights, the stamps or the other seven ports, and every
+enabled port keeps handing over one cell per cycle when offered.
+
+To bring the port back, set bit i. ``in_ready[i]`` rises at edge E + 1 if
+the skid buffer holds fewer than two cells, and the first cell can be taken
+at edge E + 2. The hold rule of the handshake applies again from then, and a
+cell that the source still offers is taken. Before you set the bit, make
+sure the source either holds ``in_valid`` low or offers a good cell with its
+destination.
+
+The fabric's reset sets every bit again, so a port that software took out of
+service comes back with the rest. To keep it out, clear its bit again after
+reset. The earliest write is presented in cycle N + 1 and ends its data
+phase at edge N + 3, so the port can hand over cells at edges N + 2 to
+N + 4. Hold the port's source quiet across reset if it must not send in that
+window.
+
+Software written for release 1.1 found nothing at 0x120. In release 1.2 a
+write there takes effect, so check that no routine clears or sweeps the
+unmapped part of the window.
+
 Known limitations
 -----------------
 
@@ -354,3 +402,5 @@ section Closing runs, and Fabric closure, runs E0 to E4).
   testbench asserts at every crosspoint.
 * The fabric carries 9,233 hold cells, set by the derates on its clock
   latency, which ``signoff/pending`` lists.
+* ``INGRESS_ENABLE`` has no status bit, so software cannot see when a
+  disabled port has drained (see the section Ingress port enable).

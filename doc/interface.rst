@@ -80,7 +80,8 @@ Budgets are for functional mode. In shift mode all ports of both levels have
      - out
      - 8
      - clk
-     - Skid buffer k holds fewer than two cells (a flop)
+     - Port k is enabled and skid buffer k holds fewer than two cells (a
+       flop)
      - Low in cycles 1 to N
      - 500 ps out
    * - ``in_data[1279:0]``
@@ -342,12 +343,46 @@ destination, and holds them unchanged until that edge. It may raise valid
 whether or not ready is high.
 
 ``in_ready[k]`` is a flop. Outside reset it is high in a cycle exactly when
-skid buffer k holds fewer than two cells at the start of that cycle, and it
-never depends on ``in_valid`` in the same cycle. A port at full rate keeps
-``in_ready`` high, with one cell in and one out per cycle. A port whose head
-cell waits for a full crosspoint stalls, even when the cells behind it go to
-other outputs, and its ``in_ready`` falls once its skid buffer holds two
-cells.
+bit k of ``INGRESS_ENABLE`` held 1 in the cycle before and skid buffer k
+holds fewer than two cells at the start of that cycle. It never depends on
+``in_valid`` in the same cycle. A port at full rate keeps ``in_ready`` high,
+with one cell in and one out per cycle. A port whose head cell waits for a
+full crosspoint stalls, even when the cells behind it go to other outputs,
+and its ``in_ready`` falls once its skid buffer holds two cells.
+
+Ingress port enable
+~~~~~~~~~~~~~~~~~~~
+
+A write to ``INGRESS_ENABLE`` takes a port out of service or brings it back.
+Call E the edge that ends the write's data phase. The bits take their new
+values at edge E, and ``in_ready`` follows one edge later, because its flop
+samples the register bit and not the write data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Write
+     - ``in_ready[i]``
+     - Handshakes of port i
+   * - Clears bit i
+     - Falls at edge E + 1, and is low from cycle E + 1 on while the bit
+       stays 0
+     - A handshake sampled at edge E or E + 1 still hands a cell over. None
+       is sampled from edge E + 2 on while the bit stays 0.
+   * - Sets bit i
+     - Rises at edge E + 1, and is high in cycle E + 1, if skid buffer i
+       holds fewer than two cells then
+     - The first can be sampled at edge E + 2.
+
+While ``in_ready[i]`` is low because bit i is 0, the fabric ignores
+``in_valid[i]`` and port i's lanes of ``in_data`` and ``in_dest``, and they
+may change freely. The hold rule above applies again from the first cycle in
+which ``in_ready[i]`` is high, so a cell that the source still offers then is
+taken. Cells that port i handed over are stamped, dispatched and delivered
+as before. Nothing else reads the bit, so weights, stamps, virtual times,
+credits and the other ports are unaffected, and every enabled port keeps
+handing over one cell per cycle when offered.
 
 ``eg_valid``, ``eg_data`` and ``eg_src`` come straight from tile j's
 output-stage flops through port buffers, and ``eg_ready`` goes straight to
@@ -421,7 +456,12 @@ The window is 4 KB. Unused bits read as 0.
      - 15:0, the fabric's copy ``V[j]`` of output j's virtual time
      - Read only
      - 0
-   * - 0x120 to 0xFFF
+   * - 0x120
+     - ``INGRESS_ENABLE``
+     - 7:0, bit i enables ingress port i
+     - Read and write, by byte
+     - 0xFF
+   * - 0x124 to 0xFFF
      - None
      - Read as 0
      - Writes ignored
@@ -431,6 +471,19 @@ For example, ``WEIGHT[7][0]`` is at 0x0E0, ``WEIGHT[7][7]`` at 0x0FC and
 ``VTIME[7]`` at 0x11C. Bits 9:8 of a weight are in byte 1, so a byte write to
 0x0E1 sets bits 9:8 of ``WEIGHT[7][0]`` from ``hwdata[9:8]``. Writes to
 ``VTIME`` and to unmapped addresses are ignored and answered OKAY.
+
+A write changes ``INGRESS_ENABLE`` when it includes byte lane 0, which is a
+byte at 0x120, a halfword at 0x120 or 0x121, or a word or wider transfer at
+any of 0x120 to 0x123. The bits then take ``hwdata[7:0]``. Byte writes to
+0x121 to 0x123 and halfword writes to 0x122 and 0x123 change nothing, and
+bits 31:8 read 0.
+
+``INGRESS_ENABLE`` came in with release 1.2, by a functional ECO on the
+layout of release 1.1. In release 1.1 the word at 0x120 read 0 and ignored
+writes. With every bit at 1 the fabric behaves as release 1.1 on every
+port, cycle for cycle, as long as no transfer addresses 0x120 to 0x123.
+Note that software which clears or sweeps the unmapped window with writes
+now turns ingress ports off.
 
 Requests that meet
 ------------------
@@ -482,9 +535,32 @@ with the outcome of each.
    * - A grant and an egress transfer in one cycle
      - Both happen, and the output stage keeps its count.
    * - A push and a pop of one skid buffer in one cycle
-     - Both happen, and ``in_ready`` stays high.
+     - Both happen, and ``in_ready`` stays high while the port's
+       ``INGRESS_ENABLE`` bit is 1.
    * - An AHB write to ``WEIGHT`` during reset
      - It is not performed (see the section Reset).
+   * - A write that clears bit i of ``INGRESS_ENABLE``, whose data phase
+       ends at the edge E at which port i hands over a cell
+     - The cell is taken, because the handshake is sampled with
+       ``in_ready[i]`` as it was before E. Another cell can be taken at
+       edge E + 1. Both are delivered.
+   * - A write to ``INGRESS_ENABLE`` whose data phase would end at an edge
+       that samples ``rst_n`` low
+     - Reset has priority. The write is abandoned, as every write is, and
+       the register takes 0xFF. An address phase accepted at an edge from 1
+       to N is abandoned too, and its data phase writes nothing.
+   * - The fabric's reset while a bit of ``INGRESS_ENABLE`` is 0
+     - The bit returns to 1 at edge 1. ``in_ready`` is low on every port in
+       cycles 1 to N and high in cycle N + 1, so the port is in service
+       again after reset.
+   * - A read of 0x120 directly after a write of it
+     - The read returns the written value in bits 7:0 and 0 in bits 31:8.
+       A write leaves ``hrdata`` at 0. A write directly after a read leaves
+       the read's value the old one.
+   * - ``in_valid[i]``, ``in_data`` and ``in_dest`` of a port whose
+       ``INGRESS_ENABLE`` bit is 0
+     - Ignored while ``in_ready[i]`` is low, whatever they do. No cell is
+       taken.
 
 Egress backpressure
 -------------------
@@ -520,7 +596,8 @@ while the logic behind it is in reset.
      - ``in_ready`` low in cycles 1 to N.
      - A cell taken at edge 1 (``in_valid`` and ``in_ready`` high in cycle
        0) is lost.
-     - ``in_ready`` is high in cycle N + 1. A cell offered then is taken at
+     - ``in_ready`` is high in cycle N + 1 on every port, because reset
+       sets every ``INGRESS_ENABLE`` bit. A cell offered then is taken at
        edge N + 2 and delivered.
    * - Egress and tile cell bus out
      - ``eg_valid`` and ``cout_valid`` low in cycles 2 to N + 1. In cycle 1
@@ -540,12 +617,14 @@ while the logic behind it is in reset.
        earliest.
    * - AHB-Lite
      - ``hreadyout`` low in cycles 1 to N, and ``hrdata`` 0 from cycle 2.
+       ``INGRESS_ENABLE`` is 0xFF from cycle 1.
      - An address phase accepted at an edge from 1 to N is abandoned. It
        has no effect, and its data phase ends OKAY at edge N + 2, a read
        returning 0. A write whose data phase is under way at edge 1 is not
        performed, although the master sees OKAY.
      - A transfer presented in cycle N + 1 is accepted at edge N + 2 and
-       performed. All weights read 16 and all ``VTIME`` registers 0.
+       performed. All weights read 16, all ``VTIME`` registers 0 and
+       ``INGRESS_ENABLE`` 0xFF.
 
 Scan ports and shift mode
 -------------------------
@@ -565,6 +644,8 @@ flop takes the tile's last bit at the next rising edge. Each scan flop passes
 its bit on inverted, and the latch does not invert, so a bit comes out
 inverted when the number of flops it passed is odd. The chain lengths follow
 from the netlist, and the specification, section Scan, estimates them.
+Release 1.2 adds nine flops to one fabric chain, which reverses that chain's
+inversion.
 
 In functional mode ``scan_en`` must be 0, ``scan_in`` is ignored and
 ``scan_out`` shows the last flop of each chain.

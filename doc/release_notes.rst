@@ -1,6 +1,72 @@
 Release notes, Octagon-XBAR
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 adds one register to the fabric top, ``INGRESS_ENABLE`` at
+offset 0x120, with one enable bit for each ingress port. Software can take a
+single port out of service with it, without the fabric's reset, which stops
+all eight ports. The change came in as a functional ECO on the routed fabric
+of release 1.1. The fabric's base layout is release 1.1's, byte for byte,
+and the new cells are added to it. The tile is untouched. The sign-off run
+of release 1.2 has not been made yet, so this section gives no verdicts.
+
+What changed
+~~~~~~~~~~~~
+
+* ``INGRESS_ENABLE`` holds bits 7:0, bit i for ingress port i, read and
+  written by byte. It resets to 0xFF, so every port is enabled after the
+  fabric's reset. Offsets 0x124 to 0xFFF stay unmapped.
+* The next state of each port's ``in_ready`` flop is ANDed with the port's
+  bit. When a write clears the bit, the port takes no cell from the second
+  edge after the end of the write's data phase, and the cells that it
+  handed over are delivered. The interface description, section
+  Handshakes, gives the exact edges.
+* With every bit at 1 the fabric is identical to release 1.1 on every port,
+  cycle for cycle, while no transfer addresses 0x120 to 0x123. A read there
+  returns 0xFF where release 1.1 returned 0, and a write takes effect.
+* Nine registers are added, the eight enable bits and an access flag in the
+  AHB-Lite slave. They are scan flops on the ungated clock, and they make
+  one fabric scan chain nine flops longer, which reverses its inversion.
+* No port changes at either level. The tile's layout, abstract, views and
+  pin order are those of release 1.1.
+* The RTL and testbench of release 1.1 stay in place, and the change is
+  applied to a copy of them for the ECO's synthesis and simulation.
+
+ECO layout
+~~~~~~~~~~
+
+The ECO starts from the routed fabric of release 1.1 before fill. The patch
+logic is synthesized on its own over signals that the layout already
+carries, and its cells go into free sites near their logic with every
+existing cell locked. Only the nets whose pins changed are routed again,
+and the release's finishing step then repeats fill, extraction and the GDS
+merge. No placement, clock tree or routing of the whole fabric runs again.
+
+On the ECO layout before the release run the patch adds 47 cells and 9
+registers. Repair on the new nets adds 4 buffers and the hold stage 7 delay
+cells, 67 cells in all. No cell is moved or removed.
+
+Open items
+~~~~~~~~~~
+
+* The open items of release 1.1 stand, because the base layout is
+  unchanged.
+* The fabric's clock trees are built to the same 75 ps that the clock-tree
+  slew check holds them to, and they read 74.6 ps at SS in release 1.1. The
+  base layout is frozen for this ECO, so building the trees to a tighter
+  target than the check is left for the next change to the base layout.
+* ``INGRESS_ENABLE`` has no status bit that shows when a disabled port has
+  drained, so software waits for the port's cells at egress.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+* No sign-off check of release 1.2 has run yet, among them the equivalence
+  of the ECO layout with the patched RTL and the scan shift simulation of
+  the longer chain.
+
 Release 1.1
 -----------
 

@@ -64,7 +64,8 @@ Fabric
 Behind each ingress port the fabric has a two-entry skid buffer, a scheduler
 and a stamp unit. The skid buffer takes the cell and its destination
 (``in_dest``), and ``in_ready`` is a flop, so the port has no combinational
-path from ``in_valid``.
+path from ``in_valid``. The flop's next state is gated by the port's enable
+bit (see the section Ingress port enable).
 
 The scheduler dispatches the head cell when the destination tile's credit
 for this input is high. The credit arrives late in the cycle, so it drives
@@ -86,7 +87,8 @@ The fabric also holds the per-pair tables and the register port.
 * ``F[i][j]``, 16 bits, the last finish time of each of the 64 pairs.
 * ``W[i][j]``, 10 bits, the inverse weight of each pair, set over AHB-Lite.
 * ``V[j]``, 16 bits, a copy of tile j's ``crd_vtime``, registered once.
-* The AHB-Lite slave, on ``clk``.
+* The AHB-Lite slave, on ``clk``, with ``INGRESS_ENABLE``, one enable bit
+  for each ingress port.
 * One reset register per tile, in the spine beside it.
 
 The egress ports ``eg_*`` are the tiles' ``cout_*`` ports through port
@@ -394,8 +396,9 @@ AHB-Lite slave
 The slave runs on ``clk`` and takes its reset from the fabric's ``rst_n`` pin
 with the rest of the fabric. Writes complete with no wait state. Reads insert
 one wait state and drive a registered ``hrdata``. The response is always
-OKAY. The registers are ``WEIGHT[i][j]`` and ``VTIME[j]``, and their map and
-the transfer rules are in the interface description, section Register map.
+OKAY. The registers are ``WEIGHT[i][j]``, ``VTIME[j]`` and
+``INGRESS_ENABLE``, and their map and the transfer rules are in the interface
+description, section Register map.
 
 ``hreadyout`` is a flop. It is low from the first edge that samples
 ``rst_n`` low until the first edge that samples it high, so no transfer is
@@ -416,6 +419,80 @@ follows.
 * An address phase accepted at edge N + 1 or later is performed. A transfer
   presented in cycle N + 1, the first cycle after reset, is accepted at edge
   N + 2, because ``hreadyout`` is high in that cycle.
+
+Ingress port enable
+-------------------
+
+``INGRESS_ENABLE`` lets software take one ingress port out of service, for
+example while its segmenter is brought up, without the fabric's reset, which
+stops all eight ports. It came in with release 1.2 as a functional ECO on
+the routed layout of release 1.1. No port was added at either level, and
+the tile is unchanged.
+
+The eight enable bits sit in the AHB-Lite slave beside the weights. A ninth
+register, the access flag, is loaded every cycle with "address phase
+accepted and ``haddr[11:2]`` selects 0x120", so it is high in the data phase
+of an access to the register. The slave's existing registers of the address
+phase qualify the access. The read-wait register is high exactly in the
+first data-phase cycle of a read and so tells a read from a write, and the
+lane-0 register holds whether the transfer includes byte lane 0. The bits
+take ``hwdata[7:0]`` at the end of a write's data phase with the access flag
+and lane 0 set. For a read, the access flag selects the bits into bits 7:0
+of the read data, after the weight and virtual-time cases. ``hrdata`` takes
+the read data only in a read's first data-phase cycle, as before, so it
+stays 0 after a write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 48
+
+   * - Register
+     - Flops
+     - Reset
+     - Load
+   * - ``ingress_enable[7:0]``
+     - 8
+     - 1
+     - ``hwdata[7:0]`` when the access flag and lane 0 are set and the
+       read-wait register is not
+   * - ``enable_access``
+     - 1
+     - 0
+     - Every cycle, with the decode of the accepted address phase
+
+Reset has priority over both loads. At every edge that samples ``rst_n``
+low the bits go to 1 and the access flag to 0, so a write that meets reset
+is abandoned like any other.
+
+The bit of port i reaches its skid buffer through the ingress unit. An AND
+of the bit sits in front of the ``in_ready`` flop, after the next-state
+logic of release 1.1.
+
+::
+
+   next in_ready[i] = INGRESS_ENABLE[i] AND (next in_ready[i] of release 1.1)
+
+The AND takes the register bit and not the write data, so the port sees a
+change one edge after the register. The interface description, section
+Handshakes, gives the exact edges. Each port has one ``in_ready`` flop. Its
+only loads are the port, the push (``in_valid`` AND ``in_ready``) and the
+scan path, and no logic takes a low ``in_ready`` to mean a full buffer, so a
+port disabled with zero or one cells keeps its buffer in order. Nothing else
+reads the bit. Cells that the port handed over are stamped, dispatched and
+delivered as before, and the weights, stamps, virtual times, credits and the
+other ports do not see it. Every enabled port keeps handing over one cell
+per cycle when offered.
+
+The AND adds one gate to the ``in_ready`` path, which carries the tile's
+late credit through the pop (see the section Timing budgets). The nine new
+registers are scan flops with a hold mux on the ungated clock, with no clock
+gate of their own, so the clock tree needs no new branch. They hang on the
+leaf net of the fabric's tree nearest them, and they lengthen one fabric
+chain by nine (see the section Scan).
+
+With every bit at 1 the fabric is identical to release 1.1 on every port,
+cycle for cycle, while no transfer addresses 0x120 to 0x123. A read there
+now returns 0xFF where release 1.1 returned 0, and a write takes effect.
 
 Reset
 -----
@@ -480,7 +557,7 @@ other at its first edge out of reset.
        least 2
    * - AHB-Lite slave
      - 1 to N
-     - Data phase cleared, ``hreadyout`` low
+     - Data phase cleared, ``hreadyout`` low, ``INGRESS_ENABLE`` 0xFF
      - The bus in cycle N. An address phase accepted at edge N + 1 is
        performed.
    * - Tile input registers
@@ -829,9 +906,14 @@ is low) and then a segment of the fabric's own flops near tile j, and leaves
 at ``scan_out[k]``. The tile's ``scan_in`` is thus driven by the port, as in
 the RTL, and the latch feeds only a scan flop's SI, which functional mode
 does not see, so the equivalence checks compare the tiles' inputs unchanged.
-The fabric has 6,021 flops of its own, chiefly the skid buffers, broadcast
+The fabric has 6,030 flops of its own, chiefly the skid buffers, broadcast
 registers and F and W tables, about 376 a segment, so a fabric chain is
-about 4,100 flops long.
+about 4,100 flops long. That count is the 6,021 flops of release 1.1 and the
+nine registers of the ingress port enable. The nine are stitched into one
+chain just ahead of the AHB-Lite slave's read-wait register, so that chain
+is nine flops longer than in release 1.1. Nine is odd, and the chain's
+output inversion is therefore the reverse of release 1.1's. The scan trace
+of the layout names the chain.
 
 ASAP7's scan flop has only an inverted output, so each flop passes its bit
 on inverted. A chain of an odd number of flops returns the pattern inverted,
@@ -888,4 +970,5 @@ payload gives the activity for power and prints
 delivered bits per nanosecond (cells x 160 over the window's cycles x 1.25 ns),
 over a window of at least 1,000 cycles after the pipeline has filled. One
 cell per output per cycle prints 128, and sign-off requires at least 128 at
-both levels.
+both levels. The figure applies to this run, with every ingress port
+enabled.
