@@ -152,3 +152,124 @@ These cases were worked through and held without change:
 * the two-entry skid buffer and output stage, and the register map,
 * the tile's area, pin counts and chain lengths,
 * the arbiter's pop at about 560 ps against 772 ps.
+
+Ingress port enable, release 1.2
+--------------------------------
+
+The plan of the ingress port enable register was read once, before its RTL
+and testbench changes were written, by a reader who had no part in it and
+was given only the specification, the interface description and the plan.
+Each row below is a finding of that reading, with its resolution and the test
+or run that covers it. The ``enable_*`` runs are the patched testbench's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 33 24
+
+   * - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - "Exactly as release 1.1" is false: a read of 0x120 now returns 0xFF,
+       a write there now takes effect, and one scan chain is longer.
+     - High
+     - The claim is restated as identical on every port, cycle for cycle,
+       while no transfer addresses 0x120 to 0x123. The longer chain and its
+       flipped inversion are in the specification.
+     - ``workload`` summary and figures equal to release 1.1's on the
+       patched design; ``ahb`` and ``random`` with the new map; the scan
+       shift simulation of the ECO layout
+   * - Byte lanes and read or write must come from the address phase, not
+       the bus in the data phase.
+     - High
+     - The register uses the slave's existing ``lane0`` register, loaded
+       with the accepted address phase, and ``read_pending``, high exactly
+       in a read's first data-phase cycle.
+     - ``enable_register`` (sizes, lanes, back-to-back transfers, other
+       slave's wait states), ``enable_random``
+   * - Other readers or copies of the ``in_ready`` register could take low
+       for full.
+     - High
+     - The release 1.1 layout has one ``in_ready`` register per port. At
+       each of the eight, its output drives only the port, two or three
+       gates of the push term and the next scan input.
+     - Netlist read of the release layout; the occupancy and delivery
+       checks of ``enable_stop`` and ``enable_random``
+   * - The AND sits on the late credit path to ``in_ready``.
+     - High
+     - The AND follows release 1.1's next-state logic. The ECO layout's
+       worst setup slack at SS is unchanged.
+     - Sign-off of the ECO layout (slack), flat timing with the tiles
+   * - The documents of release 1.2 are not listed.
+     - High
+     - The specification, the interface description, the integration notes
+       and the release notes describe the register.
+     - This document set
+   * - Read data must be qualified by a read, or ``hrdata`` shows 0xFF after
+       a write.
+     - Medium
+     - ``hrdata`` loads read data only when ``read_pending`` is high, and
+       the patch's read term includes it.
+     - ``enable_register`` (read after write, write after read)
+   * - A halfword at 0x121 and transfers above a word are not settled.
+     - Medium
+     - The interface's lane rule applies: any transfer with byte lane 0
+       writes bits 7:0.
+     - ``enable_register`` (byte lanes and sizes)
+   * - What a disabled port's source may do is not stated.
+     - Medium
+     - Its inputs are ignored while ``in_ready`` is low because of the bit,
+       and the hold rule applies again once it is high.
+     - ``enable_stop`` (a cell offered from E + 1, taken after re-enable),
+       ``enable_random``
+   * - The scan chain, splice point and parity are not named.
+     - Medium
+     - The nine registers go in front of the register slave's
+       ``read_pending`` register. That chain grows by nine and its output
+       inversion flips.
+     - Scan shift simulation of the ECO layout
+   * - The clocking of the new registers is not settled.
+     - Medium
+     - No clock gate. The enable register holds its value through its own
+       input mux, and all nine hang on the nearest leaf of the tree.
+     - Clock-tree slew and clock offsets on the ECO layout
+   * - A difference found on random values is not a proof.
+     - Medium
+     - It is a screen that names the registers to change. Sign-off's
+       equivalence of the ECO layout with the synthesized patched RTL and
+       with the RTL is the proof.
+     - Sign-off ``equiv`` and ``rtl`` of the ECO configuration
+   * - The verification list misses bus and ingress corner cases.
+     - Medium
+     - IDLE and BUSY, other slaves' wait states, sizes and offsets, writes
+       around reset, a full skid buffer and a per-cycle ``in_ready``
+       assertion were added.
+     - ``enable_register``, ``enable_stop``, ``enable_reset``,
+       ``enable_random``
+   * - "The other ports keep one cell per output per cycle" is impossible
+       under rotating traffic with a port disabled.
+     - Medium
+     - Restated: every enabled port keeps handing over one cell per cycle,
+       and the throughput figure applies to the workload with every port
+       enabled.
+     - ``enable_stop`` (the other inputs never stall)
+   * - Reset wording and priority over the load are not stated.
+     - Medium
+     - Reset has priority at every edge that samples it low.
+     - ``enable_reset``
+   * - A reset enables every port again.
+     - Note
+     - Stated in the integration notes with the window before software can
+       clear a bit again.
+     - ``enable_reset``
+   * - No drain or status indication.
+     - Note
+     - Not added in release 1.2. The integration notes bound what is still
+       delivered after a bit is cleared.
+     - None
+   * - Port hold, long nets and power are risks of the ECO.
+     - Note
+     - Delay cells at the register-port paths into the new registers,
+       repair on the new nets only, and power and drop checked again.
+     - The ECO stage's reports, sign-off of the ECO configuration, IR per
+       instance on the ECO layout
