@@ -18,8 +18,7 @@ ECO_ENV := $(subst FABRIC_BUILD=$(FABRIC_BUILD),FABRIC_BUILD=$(ECO_BUILD),$(FABR
 # copy, with the constraints beside it for the synthesis script.
 eco-sources: $(ECO_DESIGN)
 
-$(ECO_DESIGN): design.json $(wildcard rtl/*/*.sv tb/*.sv constraints/*.sdc) $(ECO_CHANGE)/rtl.patch $(ECO_CHANGE)/tb.patch \
-  $(ECO_CHANGE)/bench.json
+$(ECO_DESIGN): design.json $(wildcard rtl/*/*.sv tb/*.sv constraints/*.sdc) $(ECO_CHANGE)/rtl.patch $(ECO_CHANGE)/tb.patch
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb constraints $(ECO_SRC)/
@@ -29,7 +28,6 @@ $(ECO_DESIGN): design.json $(wildcard rtl/*/*.sv tb/*.sv constraints/*.sdc) $(EC
 	  design = json.load(open("design.json")); \
 	  design["files"] = ["$(ECO_SRC)/" + f for f in design["files"]]; \
 	  design["bench"]["files"] = ["$(ECO_SRC)/" + f for f in design["bench"]["files"]]; \
-	  design["bench"]["plusargs"] = json.load(open("$(ECO_CHANGE)/bench.json"))["plusargs"]; \
 	  design["model"] = "$(ECO_SRC)/" + design["model"]; \
 	  json.dump(design, open("$@.new", "w"), indent=2)'
 	mv $@.new $@

@@ -37,6 +37,11 @@ foreach inst [$block getInsts] {
 }
 set cells_before [llength [$block getInsts]]
 
+# The layout keeps the netlist's escaped names, brackets written \[ and \].
+proc layout_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc find_inst {name} {
   global block
   foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
@@ -97,8 +102,9 @@ proc distance {a b} {
 }
 
 # tie the patch to the layout
-# Each port signal is taken from the copy in its buffer tree that is
-# nearest the register slave, where the patch is placed.
+# Each port signal is taken behind its port buffer, from the copy in its
+# buffer tree that is nearest the register slave, where the patch is
+# placed.
 set anchor [find_inst $eco(scan_before)]
 set anchor_point [inst_point $anchor]
 set nets [dict create]
@@ -112,14 +118,17 @@ foreach tie $eco(ties) {
       if {$port_net eq "NULL"} {
         error "eco: no net on port $name"
       }
-      set best $port_net
+      set best {}
       set best_distance inf
-      foreach copy [buffered_copies $port_net] {
+      foreach copy [lrange [buffered_copies $port_net] 1 end] {
         set point [net_point $copy]
         if {$point ne {} && [distance $point $anchor_point] < $best_distance} {
           set best $copy
           set best_distance [distance $point $anchor_point]
         }
+      }
+      if {$best eq {}} {
+        error "eco: port $name has no buffer to take its signal from"
       }
       dict set nets $key $best
     }
@@ -146,7 +155,7 @@ set register_master [$anchor getMaster]
 set new_insts {}
 foreach register $eco(registers) {
   lassign $register name d_key qn_key
-  set inst [odb::dbInst_create $block $register_master $name]
+  set inst [odb::dbInst_create $block $register_master [layout_name $name]]
   [$inst findITerm D] connect [dict get $nets $d_key]
   [$inst findITerm QN] connect [dict get $nets $qn_key]
   lappend new_insts $inst
