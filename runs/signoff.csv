@@ -14,6 +14,22 @@ xbar_fabric,setup_slack_ns,0.104447
 xbar_fabric,synth_cells,15186
 xbar_fabric,timed_endpoints,49848
 xbar_fabric,wire_length_um,1.406e+06
+xbar_fabric_eco,bench_min_output_gbps,128
+xbar_fabric_eco,bench_workload_from_ns,84
+xbar_fabric_eco,bench_workload_to_ns,2584
+xbar_fabric_eco,cell_area_um2,5890.15
+xbar_fabric_eco,core_area_um2,102744
+xbar_fabric_eco,die_area_um2,104136
+xbar_fabric_eco,excepted_endpoints,0
+xbar_fabric_eco,exceptions,2
+xbar_fabric_eco,hold_slack_ns,0.008503
+xbar_fabric_eco,period_ns,1.25
+xbar_fabric_eco,power_mw,61.5833
+xbar_fabric_eco,rerouted,142
+xbar_fabric_eco,setup_slack_ns,0.086422
+xbar_fabric_eco,synth_cells,15249
+xbar_fabric_eco,timed_endpoints,49884
+xbar_fabric_eco,wire_length_um,1.40862e+06
 xbar_tile,bench_min_output_gbps,128
 xbar_tile,bench_workload_from_ns,84
 xbar_tile,bench_workload_to_ns,2584
