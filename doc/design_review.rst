@@ -197,8 +197,11 @@ or run that covers it. The ``enable_*`` runs are the patched testbench's own.
        checks of ``enable_stop`` and ``enable_random``
    * - The AND sits on the late credit path to ``in_ready``.
      - High
-     - The AND follows release 1.1's next-state logic. The ECO layout's
-       worst setup slack at SS is unchanged.
+     - The AND follows release 1.1's next-state logic. At SS with
+       sign-off's parasitics the eight ``in_ready`` inputs keep 139 to 226 ps
+       of setup slack (195 to 303 ps in release 1.1). The ECO layout's worst
+       setup path is a new one, ``rst_n`` into an enable bit, at +86.4 ps
+       (+104.4 ps in release 1.1).
      - Sign-off of the ECO layout (slack), flat timing with the tiles
    * - The documents of release 1.2 are not listed.
      - High
