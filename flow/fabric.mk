@@ -190,12 +190,17 @@ $(FABRIC_BUILD)/stamps/5_finish.md5: FORCE $(FABRIC_BUILD)/4_route.odb $(FABRIC_
 $(FABRIC_BUILD)/5_finish.odb: $(FABRIC_BUILD)/stamps/5_finish.md5
 	$(call fabric_checked_stage,flow/fabric/5_finish.tcl,5_finish)
 
-$(FABRIC_BUILD)/xbar_fabric.gds: $(FABRIC_BUILD)/5_finish.odb $(TILE_GDS) flow/fabric/merge_gds.py
-	python3 flow/fabric/merge_gds.py --def $(FABRIC_BUILD)/5_finish.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+# Merge the GDS of the layout in folder $(1)
+define fabric_gds
+	python3 flow/fabric/merge_gds.py --def $(1)/5_finish.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(foreach lef,$(FABRIC_PLATFORM_LEFS) $(TILE_LEF),--lef $(lef)) \
 	  $(foreach gds,$(FABRIC_PLATFORM_GDS),--cells $(gds)) --block $(TILE_GDS) \
-	  --top xbar_fabric --out $(FABRIC_BUILD)/xbar_fabric.new.gds
-	mv $(FABRIC_BUILD)/xbar_fabric.new.gds $@
+	  --top xbar_fabric --out $(1)/xbar_fabric.new.gds
+	mv $(1)/xbar_fabric.new.gds $(1)/xbar_fabric.gds
+endef
+
+$(FABRIC_BUILD)/xbar_fabric.gds: $(FABRIC_BUILD)/5_finish.odb $(TILE_GDS) flow/fabric/merge_gds.py
+	$(call fabric_gds,$(FABRIC_BUILD))
 
 $(FABRIC_BUILD)/xbar_fabric.png: $(FABRIC_BUILD)/5_finish.odb flow/fabric/picture.tcl
 	$(call fabric_picture,$(FABRIC_BUILD)/5_finish.def,$@,1)
@@ -229,9 +234,10 @@ fabric-clock-skew-bad: $(FABRIC_BUILD)/2_place.odb
 # per-instance drop at 1.25 times the workload's power, from both levels' sign-off runs
 # The activity is the testbench's sustained workload run, as sign-off's power check uses it.
 SIGNOFF_BUILD ?= $(BUILD)/signoff
-fabric-ir-map-signoff: $(SIGNOFF_BUILD)/xbar_fabric/ir/VDD.voltage.csv $(SIGNOFF_BUILD)/xbar_tile/ir/VDD.voltage.csv scripts/ir_map.py
+FABRIC_SIGNOFF ?= $(SIGNOFF_BUILD)/xbar_fabric
+fabric-ir-map-signoff: $(FABRIC_SIGNOFF)/ir/VDD.voltage.csv $(SIGNOFF_BUILD)/xbar_tile/ir/VDD.voltage.csv scripts/ir_map.py
 	python3 scripts/ir_map.py --tiles $(FABRIC_BUILD)/reports/1_floorplan.tiles.txt \
-	  --fabric-vdd $(SIGNOFF_BUILD)/xbar_fabric/ir/VDD.voltage.csv --fabric-vss $(SIGNOFF_BUILD)/xbar_fabric/ir/VSS.voltage.csv \
+	  --fabric-vdd $(FABRIC_SIGNOFF)/ir/VDD.voltage.csv --fabric-vss $(FABRIC_SIGNOFF)/ir/VSS.voltage.csv \
 	  --tile-vdd $(SIGNOFF_BUILD)/xbar_tile/ir/VDD.voltage.csv --tile-vss $(SIGNOFF_BUILD)/xbar_tile/ir/VSS.voltage.csv \
 	  --scale 1.25 --limit-pct 3.0 \
 	  --volts $$(sed -n 's/^set fabric(supply_volts) //p' flow/settings/xbar_fabric.tcl) --out $(FABRIC_BUILD)/reports/ir_map_signoff.txt

@@ -52,7 +52,7 @@ $(ECO_BUILD)/4_route.odb: $(ECO_BUILD)/stamps/4_route.md5
 	@mkdir -p $(ECO_BUILD)/logs
 	set -o pipefail; $(ECO_ENV) ECO_BASE=$(ECO_BASE) ECO_PATCH=$(ECO_BUILD)/patch.tcl $(PNR) flow/fabric/eco.tcl 2>&1 \
 	  | tee $(ECO_BUILD)/logs/eco.log || { rm -f $@; exit 1; }
-	cp $(ECO_BUILD)/4_route.def $(ECO_BUILD)/4_route.eco.def
+	cp $(ECO_BUILD)/4_route.def $(ECO_BUILD)/4_eco.def
 
 fabric-eco-route: $(ECO_BUILD)/4_route.odb
 
@@ -65,11 +65,7 @@ $(ECO_BUILD)/5_finish.odb: $(ECO_BUILD)/stamps/5_finish.md5
 	  || { rm -f $@; exit 1; }
 
 $(ECO_BUILD)/xbar_fabric.gds: $(ECO_BUILD)/5_finish.odb $(TILE_GDS) flow/fabric/merge_gds.py
-	python3 flow/fabric/merge_gds.py --def $(ECO_BUILD)/5_finish.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $(foreach lef,$(FABRIC_PLATFORM_LEFS) $(TILE_LEF),--lef $(lef)) \
-	  $(foreach gds,$(FABRIC_PLATFORM_GDS),--cells $(gds)) --block $(TILE_GDS) \
-	  --top xbar_fabric --out $(ECO_BUILD)/xbar_fabric.new.gds
-	mv $(ECO_BUILD)/xbar_fabric.new.gds $@
+	$(call fabric_gds,$(ECO_BUILD))
 
 $(ECO_BUILD)/xbar_fabric.png: $(ECO_BUILD)/5_finish.odb flow/fabric/picture.tcl
 	$(call fabric_picture,$(ECO_BUILD)/5_finish.def,$@,1)

@@ -1,7 +1,7 @@
 # Fabric hold slack with the router's extraction against sign-off's
 
 HOLD_REPORTS := $(FABRIC_BUILD)/reports
-HOLD_SIGNOFF_SPEF := $(BUILD)/signoff/xbar_fabric/parasitics/FF.spef
+HOLD_SIGNOFF_SPEF := $(FABRIC_SIGNOFF)/parasitics/FF.spef
 HOLD_LIMIT_PS := 60
 HOLD_ENV = PLATFORM_DIR=$(PLATFORM_DIR) HOLD_CORNER=ff HOLD_TILE_LIB=$(TILE_VIEWS)/xbar_tile_ff.lib \
   HOLD_NETLIST=$(FABRIC_BUILD)/5_finish.v HOLD_SDC=$(FABRIC_SDC) HOLD_LIMIT_PS=$(HOLD_LIMIT_PS)
