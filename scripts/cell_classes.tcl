@@ -111,8 +111,9 @@ set rows {
   clock_htree  {clock trunk and H-tree}      {^clock_(trunk_(top|middle|centre)|branch_(north|south)|tap_\d+)$} {cts}
   clock_offset {clock offset buffers}        {^clock_(offset(_tile_)?|balance)\d*$}                              {cts}
   clock_tree   {clock tree cells}            {^clk(buf|inv|load|gate)_}                                   {cts}
-  hold         {hold cells}                  {^hold(_eco)?\d+$}                                                  {cts route}
-  repair       {repair buffers}              {^(load_slew|max_length|max_cap|fanout|rebuffer|split|wire|clone|gate_clone)\d+$} {place cts route}
+  hold         {hold cells}                  {^(hold(_eco)?|[a-z_]+_eco_hold)\d+$}                             {cts route eco}
+  repair       {repair buffers}              {^(load_slew|max_length|max_cap|fanout|rebuffer|split|wire|clone|gate_clone)\d+$} {place cts route eco}
+  eco_logic    {functional ECO logic}        {^[a-z_]+_eco_cell\d+$}                                      {eco}
 }
 set physical_masters {
   tap  {^TAPCELL_}
@@ -146,6 +147,9 @@ proc classify {inst} {
   }
   if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
     return [list unattributed $stage "$master under the name of no step"]
+  }
+  if {$stage eq "eco" && [regexp {^SDFH} $master]} {
+    return [list eco_register $stage]
   }
   if {$stage ne "floorplan"} {
     return [list unattributed $stage "added at $stage under the name of no step"]
@@ -223,6 +227,8 @@ lappend table [format {%-28s %-10s %8s %12s %8s} class {added at} cells {area um
 set fabric_cells 0
 set fabric_area 0.0
 set listed_keys {}
+# A functional ECO adds its own stage, whose rows show only where it ran
+set eco_stage [expr {"eco" in $stages ? {eco} : {}}]
 foreach {key label stage_list} [list \
     tap {taps and end caps} floorplan \
     tie {tie cells} floorplan \
@@ -237,10 +243,11 @@ foreach {key label stage_list} [list \
     clock_tree {clock tree cells} cts \
     clock_offset {clock offset buffers} cts \
     clock_gate {clock gates} floorplan \
-    repair {repair buffers} {place cts route} \
-    hold {hold cells} {cts route} \
+    repair {repair buffers} [concat {place cts route} $eco_stage] \
+    hold {hold cells} [concat {cts route} $eco_stage] \
     lockup {scan lockup latches} place \
-    logic {logic} floorplan] {
+    logic {logic} floorplan \
+    {*}[expr {[llength $eco_stage] ? {eco_register {ECO registers} eco eco_logic {ECO logic} eco} : {}}]] {
   foreach stage $stage_list {
     set row_key [expr {[llength $stage_list] > 1 ? [list $key $stage] : [list $key]}]
     lassign [table_row $label $stage $row_key] cells sum

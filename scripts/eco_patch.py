@@ -11,8 +11,12 @@ then writes a Tcl file for the layout stage.
 
 import argparse
 import json
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist_diff import parse  # noqa: E402
 
 
 def log(message):
@@ -33,30 +37,8 @@ def expand(entries):
 
 
 def read_patch(path):
-    text = re.sub(r"/\*.*?\*/", "", open(path).read(), flags=re.S)
-    if re.search(r"\bassign\b", text):
-        sys.exit(f"eco_patch: {path} has assign statements, which the layout stage cannot place")
-    module = re.search(r"\bmodule\s+(\w+)\s*\((.*?)\);(.*?)\bendmodule", text, re.S)
-    if not module:
-        sys.exit(f"eco_patch: no module in {path}")
-    body = module.group(3)
-    directions = {}
-    for kind, width, names in re.findall(r"\b(input|output)\s+(\[\d+:\d+\])?\s*([^;]+);", body):
-        for name in names.split(","):
-            name = name.strip()
-            if width:
-                high, low = (int(v) for v in width[1:-1].split(":"))
-                for bit in range(low, high + 1):
-                    directions[f"{name}[{bit}]"] = kind
-            else:
-                directions[name] = kind
-    cells = []
-    for master, name, pins in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", body, re.S | re.M):
-        if master in ("input", "output", "wire", "module"):
-            continue
-        connections = re.findall(r"\.(\w+)\s*\(\s*([^()\s]+)\s*\)", pins)
-        cells.append((name.lstrip("\\"), master, connections))
-    return directions, cells
+    directions, cells = parse(path)
+    return directions, [(name, cell, list(pins.items())) for name, (cell, pins) in cells.items()]
 
 
 def tcl_list(items):
