@@ -39,6 +39,8 @@ File                                                Level   Contents
 ``xbar_fabric_ss.spef``, ``xbar_fabric_ff.spef``    fabric  Parasitics of the fabric's own wiring
 ``xbar_fabric_func.sdc``, ``_shift.sdc``            fabric  Constraints of each mode as the fabric
                                                             was signed off
+``xbar_fabric_eco/``                                fabric  The fabric with ``INGRESS_ENABLE`` (release
+                                                            1.2), its files named as above
 ``MANIFEST``                                        both    MD5 sum of every file above
 ==================================================  ======  ==========================================
 

@@ -9,8 +9,10 @@ offset 0x120, with one enable bit for each ingress port. Software can take a
 single port out of service with it, without the fabric's reset, which stops
 all eight ports. The change came in as a functional ECO on the routed fabric
 of release 1.1. The fabric's base layout is release 1.1's, byte for byte,
-and the new cells are added to it. The tile is untouched. The sign-off run
-of release 1.2 has not been made yet, so this section gives no verdicts.
+and the new cells are added to it. The tile is untouched. The ECO's layout
+has passed its own sign-off configuration in a whole run on the working
+build. Release 1.2's run from a clean checkout has not been made yet, so
+this section gives no release verdict.
 
 What changed
 ~~~~~~~~~~~~
@@ -45,8 +47,12 @@ and the release's finishing step then repeats fill, extraction and the GDS
 merge. No placement, clock tree or routing of the whole fabric runs again.
 
 On the ECO layout before the release run the patch adds 47 cells and 9
-registers. Repair on the new nets adds 4 buffers and the hold stage 7 delay
-cells, 67 cells in all. No cell is moved or removed.
+registers. Repair on the new nets adds 4 buffers and the hold step 6 delay
+cells, 66 cells in all against a bound of 112, twice the 56 cells by which
+the patched RTL's synthesis grows. No cell is moved or removed, and 142 nets
+are routed again. The record of that run, ``runs/eco_ingress_enable.rst``,
+gives the figures against release 1.1 and the cause of the port wires that
+the router dropped in incremental passes.
 
 Open items
 ~~~~~~~~~~
@@ -63,9 +69,10 @@ Open items
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* No sign-off check of release 1.2 has run yet, among them the equivalence
-  of the ECO layout with the patched RTL and the scan shift simulation of
-  the longer chain.
+* Release 1.2's ``make signoff`` from a clean checkout has not run. The
+  ECO's whole sign-off run and its own checks ran on the working build.
+* The five enable runs were not simulated at gate level, since sign-off's
+  gate simulation runs the design bench's twelve runs only.
 
 Release 1.1
 -----------

@@ -55,6 +55,7 @@ E14                fabric  route          +79.6       0         +10.0    106/111
 E15                fabric  GDS            +41.8       0         +11.2    106/131   0    5,882        fabric_cells.rst
 closing 1.1        tile    GDS            +200.6      0         +5.5     0         0    3,977        release_1_1.rst
 closing 1.1        fabric  GDS            +104.4      0         +8.5     106/131   0    5,882        release_1_1.rst
+ECO V1             fabric  GDS            +86.4       0         +8.5     n/a       0    5,890        eco_ingress_enable.rst
 =================  ======  =============  ==========  ========  =======  ========  ===  ===========  ========================
 
 Area is the cell area without the tiles for the fabric. WNS marked (est.)
