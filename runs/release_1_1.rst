@@ -86,3 +86,121 @@ What did not change
   200 that stays.
 * 2,821 hold cells at the tree stage, most in front of skid entries whose
   port needs more than the largest delay cell gives.
+
+Worst paths
+-----------
+
+Each level's worst setup path at SS and worst hold path at FF in functional
+mode, as this run's sign-off timing reports give them (``make worst-paths``,
+which lists the shift mode's too). The tile's worst setup path starts at
+``rst_n``. The fabric's worst hold path is a hop from a skid entry to its
+broadcast register, one of the hold classes that ``fabric_cells.rst``
+reports.
+
+Setup, func mode, SS, xbar_tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ========================================
+Level       xbar_tile
+Mode        func
+Corner      SS
+Check       setup
+Startpoint  ``rst_n``
+Endpoint    ``u_virtual_time.vtime[6]$_SDFFE_PP0P_``
+Path group  clk
+Slack       200.6 ps
+Report      ``xbar_tile/timing/func/SS/setup.rpt``
+==========  ========================================
+
+The end of the path, with times in ns::
+
+   Fanout       Cap      Slew     Delay      Time   Description
+       17   15.0113    0.0517    0.0456    0.9858 v rebuffer1/Y (BUFx3_ASAP7_75t_L)
+        2    1.7668    0.0286    0.0672    1.0530 v _16479_/Y (AO332x1_ASAP7_75t_L)
+       17   13.3647    0.0861    0.0457    1.0986 ^ _16480_/Y (INVx2_ASAP7_75t_L)
+       15   14.8658    0.0778    0.0500    1.1486 v _16889_/Y (NAND2x2_ASAP7_75t_L)
+        1    0.9061    0.0450    0.0248    1.1734 ^ _16921_/Y (OAI21x1_ASAP7_75t_L)
+                       0.0450    0.0001    1.1735 ^ u_virtual_time.vtime[6]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)
+                                           1.1735   data arrival time
+                                           1.3741   data required time
+                                           0.2006   slack (MET)
+
+Hold, func mode, FF, xbar_tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ================================================
+Level       xbar_tile
+Mode        func
+Corner      FF
+Check       hold
+Startpoint  ``cin_stamp[127]``
+Endpoint    ``lane[7].u_input_stage.held_stamp[15]$_DFF_P_``
+Path group  clk
+Slack       5.5 ps
+Report      ``xbar_tile/timing/func/FF/hold.rpt``
+==========  ================================================
+
+The end of the path, with times in ns::
+
+   Fanout       Cap      Slew     Delay      Time   Description
+        1    0.5292    0.0062    0.0004    0.1140 v cin_stamp[127] (in)
+        1    0.5342    0.0065    0.0106    0.1246 v hold4185/Y (HB1xp67_ASAP7_75t_L)
+        1   11.0727    0.0313    0.0179    0.1425 v input2150/Y (BUFx2_ASAP7_75t_L)
+                       0.0383    0.0074    0.1499 v lane[7].u_input_stage.held_stamp[15]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                           0.1499   data arrival time
+                                           0.1443   data required time
+                                           0.0055   slack (MET)
+
+Setup, func mode, SS, xbar_fabric
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  =========================================================
+Level       xbar_fabric
+Mode        func
+Corner      SS
+Check       setup
+Startpoint  ``g_ingress[5].u_ingress.u_skid.count[1]$_SDFF_PP0_``
+Endpoint    ``g_ingress[5].u_ingress.broadcast_stamp[15]$_SDFF_PP0_``
+Path group  clk
+Slack       104.4 ps
+Report      ``xbar_fabric/timing/func/SS/setup.rpt``
+==========  =========================================================
+
+The end of the path, with times in ns::
+
+   Fanout       Cap      Slew     Delay      Time   Description
+        4    2.4573    0.0252    0.0160    1.4119 ^ _22982_/Y (NAND2x2_ASAP7_75t_SL)
+        4    2.8102    0.0192    0.0223    1.4342 ^ _22989_/Y (OR3x2_ASAP7_75t_SL)
+        2    1.1859    0.0168    0.0181    1.4523 ^ _22997_/Y (OR3x1_ASAP7_75t_SL)
+        2    1.4757    0.0156    0.0112    1.4635 v _22998_/Y (INVx1_ASAP7_75t_SL)
+        1    0.6007    0.0191    0.0368    1.5003 v _23003_/Y (AO33x2_ASAP7_75t_SL)
+                       0.0191    0.0000    1.5003 v g_ingress[5].u_ingress.broadcast_stamp[15]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+                                           1.5003   data arrival time
+                                           1.6048   data required time
+                                           0.1044   slack (MET)
+
+Hold, func mode, FF, xbar_fabric
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ===============================================================
+Level       xbar_fabric
+Mode        func
+Corner      FF
+Check       hold
+Startpoint  ``g_ingress[3].u_ingress.u_skid.g_entry[1].stored[54]$_DFF_P_``
+Endpoint    ``g_ingress[3].u_ingress.broadcast_data[54]$_DFF_P_``
+Path group  clk
+Slack       8.5 ps
+Report      ``xbar_fabric/timing/func/FF/hold.rpt``
+==========  ===============================================================
+
+The end of the path, with times in ns::
+
+   Fanout       Cap      Slew     Delay      Time   Description
+                       0.0138    0.0005    0.2445 ^ g_ingress[3].u_ingress.u_skid.g_entry[1].stored[54]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        2    2.4720    0.0210    0.0346    0.2791 ^ g_ingress[3].u_ingress.u_skid.g_entry[1].stored[54]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        1    1.5052    0.0112    0.0076    0.2867 v _20314_/Y (OAI22x1_ASAP7_75t_L)
+                       0.0112    0.0003    0.2869 v g_ingress[3].u_ingress.broadcast_data[54]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                           0.2869   data arrival time
+                                           0.2785   data required time
+                                           0.0085   slack (MET)
