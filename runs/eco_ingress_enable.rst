@@ -20,7 +20,9 @@ followed on that layout (run V1, 44 minutes, recorded with ``--record``)::
    nets_rerouted=142
 
 ``make own-checks-eco`` then passed every own check on the ECO's layout.
-The layout picture of run V1 is ``runs/xbar_fabric_eco.png``.
+The layout picture of run V1 is ``runs/xbar_fabric_eco.png``. The ECO
+stage, run again at 8 threads into a new folder from the same base, gave
+byte-identical DEF files and netlist before and after fill.
 Release 1.2's run from a clean checkout has not been made yet.
 
 The difference and the patch
