@@ -9,9 +9,9 @@ xbar_fabric,excepted_endpoints,0
 xbar_fabric,exceptions,2
 xbar_fabric,hold_slack_ns,0.008459
 xbar_fabric,period_ns,1.25
-xbar_fabric,power_mw,61.5584
+xbar_fabric,power_mw,61.5583
 xbar_fabric,setup_slack_ns,0.104447
-xbar_fabric,synth_cells,15186
+xbar_fabric,synth_cells,15193
 xbar_fabric,timed_endpoints,49848
 xbar_fabric,wire_length_um,1.406e+06
 xbar_fabric_eco,bench_min_output_gbps,128
