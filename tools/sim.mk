@@ -13,7 +13,7 @@ SIM_XCHECK_ARGS ?= +test=reset +cycles=400
 SIM_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIM_BENCH ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') tb/crosspoint_room_check.sv
 SIM_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
-SIM_MODEL_FILES := tb/xbar_model.sv tb/xbar_fabric_model.sv tb/xbar_fabric_tb.sv
+SIM_MODEL_FILES = tb/xbar_model.sv $(SIM_MODEL_WRAPPER) tb/xbar_fabric_tb.sv
 
 # The kit has Verilog only for its RVT cells, so the clock gate's model is
 # taken from the RVT file at run time and renamed to the LVT cell.
@@ -91,7 +91,20 @@ sim-xcheck: $(SIM_CELLS)
 	fi
 
 # the bench against the reference model in the fabric's place
-sim-model:
+# The model's wrapper builds the model at crosspoint depth 3, while the
+# bench and the RTL use 4, so that every run but two failed. The wrapper is
+# copied with the bench's depth; the copy stops if the line has changed.
+SIM_MODEL_DEPTH = $(shell sed -n 's/^ *localparam int CROSSPOINT_DEPTH = \([0-9][0-9]*\);.*/\1/p' tb/xbar_fabric_tb.sv)
+SIM_MODEL_WRAPPER := $(SIM)/model/xbar_fabric_model.sv
+
+$(SIM_MODEL_WRAPPER): tb/xbar_fabric_model.sv tb/xbar_fabric_tb.sv
+	@mkdir -p $(@D)
+	@test -n "$(SIM_MODEL_DEPTH)" || { echo "sim-model: no crosspoint depth in tb/xbar_fabric_tb.sv"; exit 1; }
+	@test $$(grep -c 'initial model = new([0-9]*);' $<) -eq 1 || { echo "sim-model: the wrapper's model line has changed"; exit 1; }
+	sed 's/initial model = new([0-9]*);/initial model = new($(SIM_MODEL_DEPTH));/' $< > $@
+	@echo "sim-model: wrapper builds the model at the bench's crosspoint depth $(SIM_MODEL_DEPTH)"
+
+sim-model: $(SIM_MODEL_WRAPPER)
 	@mkdir -p $(SIM)/model
 	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(SIM)/model/verilator $(SIM_MODEL_FILES) > $(SIM)/model/build.log 2>&1 \
 	  || { tail -30 $(SIM)/model/build.log; exit 1; }
