@@ -29,6 +29,9 @@ step() {
 step tile-function signoff run signoff/xbar_tile.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-tile-function" -j 4
 step fabric-function signoff run signoff/xbar_fabric.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-fabric-function" -j 4
 
+# the bench against the reference model
+step reference-model make sim-model
+
 # function checks of the fabric with the ECO's patched sources
 step eco-sources make eco-sources
 step fabric-eco-function signoff run signoff/xbar_fabric_eco.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-fabric-eco-function" -j 4
