@@ -37,6 +37,9 @@ outputs, and every register input is compared::
    netlist_diff: 9 new registers, 0 removed, 16 register pins changed,
    0 outputs changed; cells 15201 -> 15257, +56
 
+The difference counts every instance of the two netlists, the eight tiles
+included. Without the tiles they hold 15,193 and 15,249 standard cells, the
+counts that sign-off gives as ``synth_cells``.
 The 16 inputs are the eight ``in_ready`` registers' and ``hrdata[7:0]``'s.
 The logic in front of them is a patch module over signals the layout
 already carries (``eco/ingress_enable/patch.sv``), synthesized alone into

@@ -60,8 +60,10 @@ plusargs = ["+test=enable_register", "+test=enable_stop", "+test=enable_reset", 
 start = "build/xbar_fabric/4_route.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# The patched RTL synthesizes to 56 cells more than release 1.1's
-# (15,257 against 15,201), so the change may add at most 112.
+# The patched RTL synthesizes to 56 cells more than release 1.1's, so the
+# change may add at most 112. Sign-off's synth_cells counts standard cells
+# (15,249 against 15,193); the difference of the two netlists counts every
+# instance, the eight tiles too (15,257 against 15,201).
 [[goal]]
 figure = "cells_added"
 max = 112
