@@ -34,6 +34,7 @@ step reference-model make sim-model
 
 # function checks of the fabric with the ECO's patched sources
 step eco-sources make eco-sources
+step eco-mutants make eco-mutants
 step fabric-eco-function signoff run signoff/xbar_fabric_eco.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-fabric-eco-function" -j 4
 
 # tile flow through global placement and its targets
