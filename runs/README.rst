@@ -56,6 +56,13 @@ E15                fabric  GDS            +41.8       0         +11.2    106/131
 closing 1.1        tile    GDS            +200.6      0         +5.5     0         0    3,977        release_1_1.rst
 closing 1.1        fabric  GDS            +104.4      0         +8.5     106/131   0    5,882        release_1_1.rst
 ECO V1             fabric  GDS            +86.4       0         +8.5     n/a       0    5,890        eco_ingress_enable.rst
+study T0           fabric  global route   +29.7       0         +7.0     106/131   n/a  5,861        base_study.rst
+study T1           fabric  global route   +69.5       0         +7.2     149/168   n/a  5,944        base_study.rst
+study T2           fabric  global route   +24.3       0         +5.9     170/342   n/a  6,200        base_study.rst
+study T2b          fabric  global route   +16.2       0         +7.0     424/232   n/a  6,244        base_study.rst
+study T3           fabric  global route   +49.8       0         +6.5     106/173   n/a  5,814        base_study.rst
+study T4           fabric  global route   +55.1       0         +7.0     149/126   n/a  5,825        base_study.rst
+study route 1.1    fabric  route pass 1   n/a         n/a       n/a      106/131   241  n/a          base_study.rst
 =================  ======  =============  ==========  ========  =======  ========  ===  ===========  ========================
 
 Area is the cell area without the tiles for the fabric. WNS marked (est.)
@@ -63,4 +70,6 @@ is synthesis's own estimate. Overflow is the trial global route's up to F18
 and the route stage's own global route after it, and both, trial/route,
 from E0 on. E8 to E15 keep E4's placement, so their trial route is E4's.
 E11 and E12 were stopped in detailed routing. The per-instance IR map
-has its own record, ``ir_map.rst``.
+has its own record, ``ir_map.rst``. The study trials stop after the
+route stage's global route, whose slack and hold they give, and the study's
+route row is release 1.1's first detailed route pass run again.
