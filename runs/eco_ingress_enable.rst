@@ -131,4 +131,9 @@ Not checked
 * Gate-level simulation of the five enable runs: sign-off's ``gatesim`` ran
   the design bench's twelve runs on the ECO's netlists, not the second
   bench.
+
+Both items became project targets after this run. ``make eco-mutants``
+applies the thirteen mutants to the patched sources and fails unless each
+but the listed survivor is killed, and ``make eco-gatesim`` runs the five
+enable runs on the ECO's routed netlist (``release_1_2.rst``).
 * The sign-off DRC ran on 217 of the die's 1,085 windows, as on release 1.1.
