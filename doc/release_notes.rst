@@ -9,10 +9,14 @@ offset 0x120, with one enable bit for each ingress port. Software can take a
 single port out of service with it, without the fabric's reset, which stops
 all eight ports. The change came in as a functional ECO on the routed fabric
 of release 1.1. The fabric's base layout is release 1.1's, byte for byte,
-and the new cells are added to it. The tile is untouched. The ECO's layout
-has passed its own sign-off configuration in a whole run on the working
-build. Release 1.2's run from a clean checkout has not been made yet, so
-this section gives no release verdict.
+and the new cells are added to it. The tile is untouched.
+
+Release 1.2's layouts and figures are those of the closing ``make signoff``
+at commit ``9ba403b``, run from a clean checkout. It gives ``SIGNOFF PASS``
+for ``xbar_tile`` (28 checks passed), ``xbar_fabric`` (30) and
+``xbar_fabric_eco`` (31), and every own check passes on the base fabric and
+on the ECO's layout (``runs/release_1_2.rst``). The commits after
+``9ba403b`` add tests and records and change no input of a layout stage.
 
 What changed
 ~~~~~~~~~~~~
@@ -46,13 +50,33 @@ existing cell locked. Only the nets whose pins changed are routed again,
 and the release's finishing step then repeats fill, extraction and the GDS
 merge. No placement, clock tree or routing of the whole fabric runs again.
 
-On the ECO layout before the release run the patch adds 47 cells and 9
-registers. Repair on the new nets adds 4 buffers and the hold step 6 delay
+The patch adds 47 cells and 9 registers. Repair on the new nets adds 4 buffers and the hold step 6 delay
 cells, 66 cells in all against a bound of 112, twice the 56 cells by which
 the patched RTL's synthesis grows. No cell is moved or removed, and 142 nets
-are routed again. The record of that run, ``runs/eco_ingress_enable.rst``,
-gives the figures against release 1.1 and the cause of the port wires that
-the router dropped in incremental passes.
+are routed again. Setup at SS drops from +104.4 to +86.4 ps, on a new
+worst path from ``rst_n`` into the register, and hold at FF stays at
++8.5 ps. The fabric draws 61.58 mW at TT on the workload, 0.02 mW more.
+``runs/eco_ingress_enable.rst`` gives the cause of the port wires that the
+router dropped in incremental passes, and ``runs/release_1_2.rst`` the
+figures against release 1.1.
+
+Tests
+~~~~~
+
+* The five runs of ``INGRESS_ENABLE`` pass on the RTL in both simulators
+  and, at gate level, on the ECO's routed netlist from unknown flops and
+  from a random start (``make eco-gatesim``). On release 1.1's netlist all
+  five fail (``make eco-gatesim-bad``).
+* Thirteen hand-made mutants of the register's logic run in CI
+  (``make eco-mutants``). Twelve are killed by ``+test=enable_register``. The
+  survivor gives a write priority over reset, which no port can see,
+  because the specification's minimum reset of two cycles sets the bits
+  again at the second reset edge (``eco/ingress_enable/mutants/``).
+* ``make sim-model``, the bench against the reference model, had failed
+  ten of its twelve runs since the bench was first committed, because the
+  model's wrapper builds the model at crosspoint depth 3 against the
+  bench's 4. No check ran it. The make rule now builds a copy of the wrapper
+  at the bench's depth, all twelve runs pass, and CI runs it.
 
 Open items
 ~~~~~~~~~~
@@ -60,19 +84,29 @@ Open items
 * The open items of release 1.1 stand, because the base layout is
   unchanged.
 * The fabric's clock trees are built to the same 75 ps that the clock-tree
-  slew check holds them to, and they read 74.6 ps at SS in release 1.1. The
-  base layout is frozen for this ECO, so building the trees to a tighter
-  target than the check is left for the next change to the base layout.
+  slew check holds them to, and they read 74.6 ps at SS. The base layout is
+  frozen for this ECO. A trial built to 60 ps saved 239 clock buffers and a
+  tenth of the clock power but put the boundary registers up to 44 ps late
+  of the tiles', over the 30 ps allowed, so it needs the tiles' clock pins
+  delayed as well (``runs/base_study.rst``).
+* The fabric's port pins straddle the die edge. The ECO grows the die by
+  0.1 um while it routes, so that the router keeps the wires that reach
+  them. Pins placed half their length inside the die are the fix for the
+  next base layout (``runs/base_study.rst``).
 * ``INGRESS_ENABLE`` has no status bit that shows when a disabled port has
   drained, so software waits for the port's cells at egress.
 
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* Release 1.2's ``make signoff`` from a clean checkout has not run. The
-  ECO's whole sign-off run and its own checks ran on the working build.
-* The five enable runs were not simulated at gate level, since sign-off's
-  gate simulation runs the design bench's twelve runs only.
+* Sign-off's gate simulation runs the design bench's twelve runs only. The
+  five enable runs ran at gate level in the project's own target, from one
+  random start and from unknown flops, not from sign-off's three random
+  starts and all ones.
+* The mutant list names one run for each mutant. The other enable runs
+  killed most of them in a manual run, but the target does not check it.
+* The sign-off DRC reads 217 of the fabric's 1,085 windows, as on release
+  1.1.
 
 Release 1.1
 -----------
