@@ -63,6 +63,9 @@ study T2b          fabric  global route   +16.2       0         +7.0     424/232
 study T3           fabric  global route   +49.8       0         +6.5     106/173   n/a  5,814        base_study.rst
 study T4           fabric  global route   +55.1       0         +7.0     149/126   n/a  5,825        base_study.rst
 study route 1.1    fabric  route pass 1   n/a         n/a       n/a      106/131   241  n/a          base_study.rst
+closing 1.2        tile    GDS            +200.6      0         +5.5     0         0    3,977        release_1_2.rst
+closing 1.2        fabric  GDS            +104.4      0         +8.5     106/131   0    5,882        release_1_2.rst
+closing 1.2 ECO    fabric  GDS            +86.4       0         +8.5     n/a       0    5,890        release_1_2.rst
 =================  ======  =============  ==========  ========  =======  ========  ===  ===========  ========================
 
 Area is the cell area without the tiles for the fabric. WNS marked (est.)
