@@ -270,13 +270,9 @@ foreach name {clock_tap_0 clock_tap_1 clock_tap_2 clock_tap_3} {
 set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 puts "cts: taps at [lmap a $arrivals {format %.1f $a}] ps, spread [format %.1f $spread] ps"
 
-# balance the registers at the tile boundary
-# The tree builder leaves its leaves up to 40 ps apart, and the credit loop
-# and the broadcast allow 30 ps between a fabric register and a tile's. The
-# tiles' registers sit at their clock pin's arrival plus the tile's own
-# latency. Each loop register, and each leaf net's broadcast registers,
-# that comes more than fabric(clock_balance_window) earlier gets one more
-# buffer in front of its clock pins.
+# tile registers' arrival
+# The tiles' registers sit at their clock pin's arrival plus the tile's own
+# latency from its timing view.
 set handle [open $::env(TILE_CLOCKS) r]
 set tile_latency ""
 while {[gets $handle line] >= 0} {
@@ -288,8 +284,13 @@ close $handle
 if {$tile_latency eq ""} {
   error "cts: no latency at ss in $::env(TILE_CLOCKS)"
 }
-set tile_arrivals [lmap pin [get_pins g_tile*/clk] {get_property $pin arrival_max_rise}]
-set tile_target [expr {[tcl::mathop::+ {*}$tile_arrivals] / [llength $tile_arrivals] + $tile_latency}]
+proc tile_target {} {
+  global tile_latency
+  set arrivals [lmap pin [get_pins g_tile*/clk] {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $tile_latency}]
+}
+
+# registers at the tile boundary
 set broadcast_clocks [dict create]
 foreach pin [get_fanin -to [get_pins g_tile*/cin_*] -startpoints_only -flat] {
   set cell [$pin instance]
@@ -299,26 +300,6 @@ foreach pin [get_fanin -to [get_pins g_tile*/cin_*] -startpoints_only -flat] {
   set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
   dict set broadcast_clocks [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin] $clock_pin
 }
-
-# The skid buffers' entries feed the broadcast registers through a mux
-# alone, so they take the same target, each leaf net as a group.
-foreach cell [get_cells -filter "ref_name =~ SDFH*" *] {
-  if {[string match *u_skid.g_entry* [get_full_name $cell]]} {
-    set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
-    dict set broadcast_clocks [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin] $clock_pin
-  }
-}
-proc clock_groups {} {
-  global credit_clocks broadcast_clocks
-  set groups {}
-  dict for {name pin} $credit_clocks {
-    lappend groups [list $pin]
-  }
-  dict for {net members} $broadcast_clocks {
-    lappend groups [dict values $members]
-  }
-  return $groups
-}
 proc group_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -326,33 +307,109 @@ proc group_arrival {pins} {
   }
   return [expr {$sum / [llength $pins]}]
 }
-proc group_range {} {
-  set arrivals [lmap group [clock_groups] {group_arrival $group}]
+proc boundary_range {} {
+  global credit_clocks broadcast_clocks
+  set arrivals {}
+  dict for {name pin} $credit_clocks {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  dict for {net members} $broadcast_clocks {
+    lappend arrivals [group_arrival [dict values $members]]
+  }
   return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
-lassign [group_range] early late
-puts "cts: tile registers at [format %.1f $tile_target] ps, boundary registers [format %.1f $early] to [format %.1f $late] ps before balancing"
-set balanced 0
-foreach group [clock_groups] {
-  if {[group_arrival $group] >= $tile_target - $fabric(clock_balance_window)} {
-    continue
+lassign [boundary_range] early late
+puts "cts: tile registers at [format %.1f [tile_target]] ps, boundary registers [format %.1f $early] to [format %.1f $late] ps before balancing"
+
+# balance the boundary registers
+# The credit loop and the broadcast allow 30 ps between a fabric register
+# and a tile's. Each loop register, and each leaf net's broadcast
+# registers, that comes more than fabric(clock_balance_window) before the
+# latest of them gets one more buffer in front of its clock pins, round by
+# round. The skid entries feed the broadcast registers through a mux
+# alone, so each leaf net of them is a group too. Left where the tree put
+# them, they needed twice the hold delay in front of the broadcast
+# registers and saved none behind the in_data ports, because the mean
+# arrival that those ports count from moves with the entries.
+set skid_clocks [dict create]
+foreach cell [get_cells -filter "ref_name =~ SDFH*" *] {
+  if {[string match *u_skid.g_entry* [get_full_name $cell]]} {
+    set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
+    dict set skid_clocks [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin] $clock_pin
   }
-  set x 0.0
-  set y 0.0
-  foreach pin $group {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  }
-  insert_buffer -buffer_cell $fabric(clock_offset_buffer) -load_pins $group \
-    -location [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]] \
-    -buffer_name clock_balance -net_name clock_balance_net
-  incr balanced
 }
-detailed_placement
-estimate_parasitics -placement
-lassign [group_range] early late
-puts "cts: $balanced groups delayed, boundary registers [format %.1f $early] to [format %.1f $late] ps after balancing"
+proc clock_groups {} {
+  global credit_clocks broadcast_clocks skid_clocks
+  set groups {}
+  dict for {name pin} $credit_clocks {
+    lappend groups [list $pin]
+  }
+  foreach leaves [list $broadcast_clocks $skid_clocks] {
+    dict for {net members} $leaves {
+      lappend groups [dict values $members]
+    }
+  }
+  return $groups
+}
+proc balance_arrivals {} {
+  set arrivals {}
+  foreach group [clock_groups] {
+    lappend arrivals [list [group_arrival $group] $group]
+  }
+  return [lsort -real -index 0 $arrivals]
+}
+set arrivals [balance_arrivals]
+set balance_target [lindex $arrivals end 0]
+set balanced 0
+for {set round 1} {$round <= $fabric(clock_balance_rounds)} {incr round} {
+  set delayed 0
+  foreach entry $arrivals {
+    lassign $entry arrival load_pins
+    if {$arrival >= $balance_target - $fabric(clock_balance_window)} {
+      break
+    }
+    set x 0.0
+    set y 0.0
+    foreach pin $load_pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    insert_buffer -buffer_cell $fabric(clock_offset_buffer) -load_pins $load_pins \
+      -location [list [expr {$x / [llength $load_pins]}] [expr {$y / [llength $load_pins]}]] \
+      -buffer_name clock_balance -net_name clock_balance_net
+    incr delayed
+  }
+  if {!$delayed} {
+    break
+  }
+  incr balanced $delayed
+  detailed_placement
+  estimate_parasitics -placement
+  set arrivals [balance_arrivals]
+  puts "cts: round $round delayed $delayed groups, groups now [format %.1f [lindex $arrivals 0 0]] to [format %.1f [lindex $arrivals end 0]] ps"
+}
+
+# delay the tiles to the boundary registers
+# Each tile's clock pin gets one more buffer in front of it each round,
+# until the tiles' registers reach the middle of the boundary registers.
+lassign [boundary_range] early late
+set tile_stages 0
+while {[tile_target] < ($early + $late) / 2.0 - $fabric(tile_clock_tolerance) && $tile_stages < $fabric(tile_clock_stages_max)} {
+  foreach pin [get_pins g_tile*/clk] {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $fabric(clock_offset_buffer) -load_pins [list $pin] -location [list $x $y] \
+      -buffer_name clock_tile_delay -net_name clock_tile_delay_net
+  }
+  incr tile_stages
+  detailed_placement
+  estimate_parasitics -placement
+  lassign [boundary_range] early late
+}
+lassign [boundary_range] early late
+puts "cts: $balanced groups delayed, $tile_stages buffers in front of each tile, tile registers at [format %.1f [tile_target]] ps, boundary registers [format %.1f $early] to [format %.1f $late] ps after balancing"
 
 # repair setup, then hold with a margin at the fast corner
 repair_design

@@ -66,8 +66,12 @@ proc write_hold_classes {file corner margin {derate_sum 0.10}} {
   sta::redirect_file_begin $file.worst
   foreach class [lsort [array names worst_end]] {
     puts "class $class"
-    report_checks -path_delay min -corner $corner -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
-      -to [get_pins [get_full_name [$worst_end($class) pin]]]
+    set name [get_full_name [$worst_end($class) pin]]
+    set to [get_pins -quiet $name]
+    if {$to eq ""} {
+      set to [get_ports $name]
+    }
+    report_checks -path_delay min -corner $corner -format full_clock_expanded -fields {slew cap fanout} -digits 1 -to $to
   }
   sta::redirect_file_end
 

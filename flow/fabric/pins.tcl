@@ -106,7 +106,10 @@ for {set port $half} {$port < $ports} {incr port} {
 set south [concat $west_ports $test_pins $east_ports]
 set south_centre [expr {[llength $west_ports] + [llength $test_pins] / 2}]
 
-foreach {edge names centre y} [list north $north $north_centre $die_height south $south $south_centre 0.0] {
+# Pins stand inside the die by half their length, so that their shapes
+# and the wires that reach them stay within the outline.
+set inset $fabric(pin_inset)
+foreach {edge names centre y} [list north $north $north_centre [expr {$die_height - $inset}] south $south $south_centre $inset] {
   set x [expr {$spine_axis - $centre * $pitch}]
   if {$x < 1.0 || $x + [llength $names] * $pitch > $die_width - 1.0} {
     error "pins: [llength $names] pins do not fit the $edge edge"
@@ -141,8 +144,8 @@ foreach bterm [$block getBTerms] {
   set box [$tile_pin getBBox]
   set y [snap_to_track [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $side_first $side_track]
   set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set x [expr {$centre_x < $die_width / 2.0 ? 0.0 : $die_width}]
-  set side [expr {$x == 0.0 ? "west" : "east"}]
+  set x [expr {$centre_x < $die_width / 2.0 ? $inset : $die_width - $inset}]
+  set side [expr {$x == $inset ? "west" : "east"}]
   place_pin -pin_name $name -layer $fabric(side_pin_layer) -location [list $x $y]
   puts $pin_log "$side $fabric(side_pin_layer) [format %.3f $y] $name"
   incr side_count

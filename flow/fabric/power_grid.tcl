@@ -64,6 +64,75 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch $fabric(m6_m7_cut_pitch)
 # Build without edge pins, because the bumps are the only supply terminals.
 pdngen -dont_add_pins
 
+# clear the corridor mouths of rail vias
+# Each M5 strap meets the rails at every row through a stack of vias down
+# to M2, which takes five to ten of the 26 horizontal tracks of its gcell
+# column. At the corridors' mouths, where every corridor net passes, those
+# columns overflowed. The stacks there go, and the rails in the window are
+# fed through the stacks on either side of it.
+set mouth_windows {}
+set column_edges [dict create]
+foreach entry $tiles {
+  set box [[lindex $entry 1] getBBox]
+  set side [expr {[$box xMin] / $dbu < $die_width / 2.0 ? "west" : "east"}]
+  dict lappend column_edges $side [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set core [$block getCoreArea]
+set column_depth [expr {round($fabric(mouth_via_column) * $dbu)}]
+set spine_depth [expr {round($fabric(mouth_via_spine) * $dbu)}]
+dict for {side boxes} $column_edges {
+  set boxes [lsort -integer -index 1 $boxes]
+  if {$side eq "west"} {
+    set edge [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set x0 [expr {$edge - $column_depth}]
+    set x1 [expr {$edge + $spine_depth}]
+  } else {
+    set edge [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set x0 [expr {$edge - $spine_depth}]
+    set x1 [expr {$edge + $column_depth}]
+  }
+  set bottom [$core yMin]
+  foreach box $boxes {
+    lappend mouth_windows [list $x0 $bottom $x1 [lindex $box 1]]
+    set bottom [lindex $box 3]
+  }
+  lappend mouth_windows [list $x0 $bottom $x1 [$core yMax]]
+}
+set top_level [[[$db getTech] findLayer $fabric(mouth_via_top)] getRoutingLevel]
+set removed 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$wire getTechVia]
+        }
+        if {$via eq "NULL" || [[$via getBottomLayer] getRoutingLevel] < 2 || [[$via getTopLayer] getRoutingLevel] > $top_level} {
+          continue
+        }
+      } else {
+        # the stacks' pads between M2 and the strap
+        set level [[$wire getTechLayer] getRoutingLevel]
+        if {$level <= 2 || $level >= $top_level} {
+          continue
+        }
+      }
+      set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+      foreach window $mouth_windows {
+        lassign $window x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          odb::dbSBox_destroy $wire
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "power_grid: removed $removed rail vias and pads from [llength $mouth_windows] corridor mouths"
+
 # check the straps over each tile
 # Every tile must see its M7 straps where the tile's own drop analysis
 # feeds it. The columns come from the tile flow's crossings where it has

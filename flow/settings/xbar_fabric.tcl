@@ -23,6 +23,7 @@ set fabric(rows) 4
 set fabric(edge_pin_layer) M5
 set fabric(edge_pin_pitch) 0.048
 set fabric(side_pin_layer) M4
+set fabric(pin_inset) 0.042
 
 # power grid, fabric area
 set fabric(rail_width) 0.018
@@ -30,6 +31,12 @@ set fabric(m5_width) 0.12
 set fabric(m5_pitch) 5.4
 set fabric(m6_width) 0.288
 set fabric(m6_pitch) 2.7
+
+# Rail vias up to this layer are left out of each corridor's mouth, this
+# deep into the column and into the spine, in um
+set fabric(mouth_via_top) M5
+set fabric(mouth_via_column) 12.0
+set fabric(mouth_via_spine) 2.0
 
 # power grid, top layers
 # M8 and M9 take the widest strap that needs no double cut, and the
@@ -77,10 +84,13 @@ set fabric(cts_buffers) {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 set fabric(cts_cluster_size) 24
 set fabric(cts_cluster_diameter) 20
 set fabric(cts_max_skew) 20
-set fabric(clock_slew_build) 75
+set fabric(clock_slew_build) 60
 set fabric(gate_root_buffer) BUFx12_ASAP7_75t_SL
 set fabric(clock_offset_buffer) BUFx6f_ASAP7_75t_L
-set fabric(clock_balance_window) 12
+set fabric(clock_balance_window) 20
+set fabric(clock_balance_rounds) 6
+set fabric(tile_clock_tolerance) 8
+set fabric(tile_clock_stages_max) 6
 # Sign-off's extraction read the routed fabric's hold slack at FF between
 # 6.7 ps below and 6.9 ps above the router's, per endpoint, on 11,475
 # endpoints under 60 ps (1% below -4.1 ps). The margin covers the worst.
