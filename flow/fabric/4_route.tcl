@@ -82,8 +82,17 @@ set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $out/reports/4_route.congestion_repair.rpt
+
+# global route again after the repairs
+# Routed incrementally, the repaired nets left the detailed router some
+# 5,000 shorts between far nets on M7 over the tiles, which it did not
+# resolve. A whole new global route of the repaired netlist let it end
+# its first pass with none.
+global_route \
+  -congestion_report_file $out/reports/4_route.congestion_repair.rpt \
+  -critical_nets_percentage 0 \
+  -allow_congestion \
+  -verbose
 
 # timing before detailed routing
 estimate_parasitics -global_routing
