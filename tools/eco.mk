@@ -1,6 +1,6 @@
 # Synthesis for the fabric ECO with gatesyn
 
-ECO_CHANGE ?= eco/ingress_enable
+ECO_CHANGE ?=
 ECO ?= $(BUILD)/eco
 ECO_SRC ?= $(ECO)/src
 ECO_DESIGN ?= $(ECO)/design.json
@@ -22,7 +22,7 @@ $(ECO_REFERENCE): $(ECO_DESIGN) tools/synth.tcl $(TILE_LIB)
 
 # The patch logic alone, for area, since its paths are short beside the
 # registers that it feeds
-$(ECO_PATCH_NETLIST): $(ECO_PATCH_SOURCE)
+$(ECO_PATCH_NETLIST): $(wildcard $(ECO_PATCH_SOURCE))
 	rm -f $@
 	mkdir -p $(@D)
 	set -o pipefail; $(GATESYN) --top $(ECO_PATCH_TOP) $(addprefix --lib ,$(ECO_PATCH_LIBS)) --threads $(THREADS) \
