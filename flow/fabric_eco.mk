@@ -1,6 +1,11 @@
 # Functional ECO on the released fabric layout
 
-ECO_CHANGE ?= eco/ingress_enable
+# ECO_CHANGE names the change's folder (rtl.patch, tb.patch, patch.sv and
+# connections.json, as in eco/ingress_enable) and ECO_CONFIG its sign-off
+# configuration. Both are unset, since release 1.2's change is part of rtl/
+# and no ECO is open on this database.
+ECO_CHANGE ?=
+ECO_CONFIG ?=
 ECO ?= $(BUILD)/eco
 ECO_SRC ?= $(ECO)/src
 ECO_BUILD := $(BUILD)/xbar_fabric_eco
@@ -11,14 +16,22 @@ ECO_DESIGN ?= $(ECO)/design.json
 ECO_LIBERTY := $(foreach vt,LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 ECO_ENV := $(subst FABRIC_BUILD=$(FABRIC_BUILD),FABRIC_BUILD=$(ECO_BUILD),$(FABRIC_ENV))
 
-.PHONY: eco-sources fabric-eco fabric-eco-route fabric-eco-finish
+.PHONY: eco-change eco-sources fabric-eco fabric-eco-route fabric-eco-finish
+
+# check that the change's folder holds its files
+eco-change:
+	@test -n "$(ECO_CHANGE)" || { echo "eco-change: NOT RUN, set ECO_CHANGE to the folder of the change"; exit 1; }
+	@for file in rtl.patch tb.patch patch.sv connections.json; do \
+	  test -f $(ECO_CHANGE)/$$file || { echo "eco-change: NOT RUN, $(ECO_CHANGE)/$$file does not exist"; exit 1; }; \
+	done
 
 # patched copy of the sources
-# rtl/ and tb/ stay as release 1.1 left them. The change is applied to a
-# copy, with the constraints beside it for the synthesis script.
-eco-sources: $(ECO_DESIGN)
+# rtl/ and tb/ stay as the frozen release left them. The change is applied
+# to a copy, with the constraints beside it for the synthesis script.
+eco-sources: eco-change $(ECO_DESIGN)
 
-$(ECO_DESIGN): design.json $(wildcard rtl/*/*.sv tb/*.sv constraints/*.sdc) $(ECO_CHANGE)/rtl.patch $(ECO_CHANGE)/tb.patch
+$(ECO_DESIGN): design.json $(wildcard rtl/*/*.sv tb/*.sv constraints/*.sdc) \
+  $(wildcard $(addprefix $(ECO_CHANGE)/,rtl.patch tb.patch))
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb constraints $(ECO_SRC)/
@@ -38,7 +51,8 @@ $(ECO)/difference.json: $(FABRIC_NETLIST) $(ECO_REFERENCE) scripts/netlist_diff.
 	  $(addprefix --liberty ,$(ECO_LIBERTY) $(TILE_LIB_SS)) --out $@
 
 # the patch cells, checked against the difference
-$(ECO_BUILD)/patch.tcl: $(ECO_PATCH_NETLIST) $(ECO_CHANGE)/connections.json $(ECO)/difference.json scripts/eco_patch.py
+$(ECO_BUILD)/patch.tcl: $(ECO_PATCH_NETLIST) $(wildcard $(ECO_CHANGE)/connections.json) $(ECO)/difference.json \
+  scripts/eco_patch.py
 	mkdir -p $(@D)
 	python3 scripts/eco_patch.py --patch $(ECO_PATCH_NETLIST) --connections $(ECO_CHANGE)/connections.json \
 	  --difference $(ECO)/difference.json --out $@
@@ -72,12 +86,12 @@ $(ECO_BUILD)/xbar_fabric.png: $(ECO_BUILD)/5_finish.odb flow/fabric/picture.tcl
 	test -s $@
 
 fabric-eco-finish: $(ECO_BUILD)/5_finish.odb $(ECO_BUILD)/xbar_fabric.gds $(ECO_BUILD)/xbar_fabric.png
-fabric-eco: eco-sources fabric-eco-finish
+fabric-eco: eco-change eco-sources fabric-eco-finish
 
 # Show the patch check failing on a connection file that leaves one
 # changed register input of the difference out.
 .PHONY: eco-patch-bad
-eco-patch-bad: $(ECO_PATCH_NETLIST) $(ECO)/difference.json scripts/eco_patch.py
+eco-patch-bad: eco-change $(ECO_PATCH_NETLIST) $(ECO)/difference.json scripts/eco_patch.py
 	mkdir -p $(ECO)/bad
 	python3 -c 'import json; \
 	  connections = json.load(open("$(ECO_CHANGE)/connections.json")); \

@@ -15,17 +15,11 @@ HANDOFF_FILES := xbar_tile.gds xbar_tile.lef $(foreach corner,$(HANDOFF_TILE_COR
   xbar_fabric.gds xbar_fabric.v xbar_fabric.physical.v $(foreach corner,$(HANDOFF_FABRIC_CORNERS),xbar_fabric_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),xbar_fabric_$(mode).sdc)
 
-# The ECO's fabric keeps the top's name, so its views sit in a folder of
-# their own under the same file names.
-HANDOFF_ECO := xbar_fabric_eco
-HANDOFF_FILES += $(addprefix $(HANDOFF_ECO)/,xbar_fabric.gds xbar_fabric.v xbar_fabric.physical.v \
-  $(foreach corner,$(HANDOFF_FABRIC_CORNERS),xbar_fabric_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),xbar_fabric_$(mode).sdc))
-
 .PHONY: handoff
 
 # The folder is emptied first and gets its MANIFEST last, so a folder
 # without one is an unfinished hand-off.
-handoff: tile-views fabric-finish fabric-eco-finish
+handoff: tile-views fabric-finish
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/logs
 
@@ -45,16 +39,6 @@ handoff: tile-views fabric-finish fabric-eco-finish
 	  $(FABRIC_ENV) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_OUT=$(HANDOFF) HANDOFF_MODE=$$mode \
 	    HANDOFF_SDC=constraints/xbar_fabric_$$mode.sdc \
 	    $(PNR_RUN) flow/handoff/fabric.tcl 2>&1 | tee $(HANDOFF)/logs/fabric_$$mode.log | grep '^handoff:' || exit 1; \
-	done
-
-	@echo "handoff: ECO fabric GDS, parasitics, netlists and constraints"
-	mkdir -p $(HANDOFF)/$(HANDOFF_ECO)
-	cp $(ECO_BUILD)/xbar_fabric.gds $(HANDOFF)/$(HANDOFF_ECO)/
-	$(foreach corner,$(HANDOFF_FABRIC_CORNERS),cp $(ECO_BUILD)/5_finish.spef $(HANDOFF)/$(HANDOFF_ECO)/xbar_fabric_$(corner).spef;)
-	set -o pipefail; for mode in $(HANDOFF_MODES); do \
-	  $(ECO_ENV) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_OUT=$(HANDOFF)/$(HANDOFF_ECO) HANDOFF_MODE=$$mode \
-	    HANDOFF_SDC=constraints/xbar_fabric_$$mode.sdc \
-	    $(PNR_RUN) flow/handoff/fabric.tcl 2>&1 | tee $(HANDOFF)/logs/fabric_eco_$$mode.log | grep '^handoff:' || exit 1; \
 	done
 
 	@echo "handoff: manifest"

@@ -4,8 +4,8 @@
 ci:
 	scripts/ci.sh
 
-# Sign-off of every level and of the fabric ECO, each with the project's own checks
-.PHONY: signoff signoff-tile signoff-fabric signoff-fabric-eco own-checks vt-share-final
+# Sign-off of every level, each with the project's own checks
+.PHONY: signoff signoff-tile signoff-fabric own-checks vt-share-final
 
 # Each phase runs in a make of its own, so that the names of files that an
 # earlier phase builds (the tile's views and netlists) are found when the
@@ -13,8 +13,7 @@ ci:
 # ones, and the target fails at the end.
 signoff:
 	@failed=""; \
-	for phase in tile-views signoff-tile fabric-finish signoff-fabric own-checks fabric-eco signoff-fabric-eco \
-	  own-checks-eco handoff; do \
+	for phase in tile-views signoff-tile fabric-finish signoff-fabric own-checks handoff; do \
 	  echo "signoff: phase $$phase"; \
 	  $(MAKE) $$phase || failed="$$failed $$phase"; \
 	done; \
@@ -27,12 +26,9 @@ signoff-tile: tile-views
 signoff-fabric: fabric-finish
 	signoff run signoff/xbar_fabric.toml
 
-signoff-fabric-eco: fabric-eco
-	signoff run signoff/xbar_fabric_eco.toml
-
 own-checks: tile-check-floorplan scan-sim-tile scan-sim-fabric sim-xcheck fabric-flat-timing-final fabric-ir-map-signoff \
   fabric-clock-skew vt-share-final ir-maps fabric-cell-classes fabric-timing-compare clock-slew-final \
-  fabric-hold-extraction
+  fabric-hold-extraction enable-gatesim
 
 # flat timing of the routed fabric with the routed tiles
 .PHONY: fabric-flat-timing-final

@@ -32,10 +32,8 @@ step fabric-function signoff run signoff/xbar_fabric.toml --only lock,design,ben
 # the bench against the reference model
 step reference-model make sim-model
 
-# function checks of the fabric with the ECO's patched sources
-step eco-sources make eco-sources
-step eco-mutants make eco-mutants
-step fabric-eco-function signoff run signoff/xbar_fabric_eco.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-fabric-eco-function" -j 4
+# hand-made mutants of INGRESS_ENABLE
+step enable-mutants make enable-mutants
 
 # tile flow through global placement and its targets
 step tile-flow make tile-ci THREADS=8

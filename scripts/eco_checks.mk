@@ -1,6 +1,6 @@
 # Own checks on the fabric ECO
 
-ECO_SIGNOFF ?= $(SIGNOFF_BUILD)/xbar_fabric_eco
+ECO_SIGNOFF ?= $(SIGNOFF_BUILD)/$(basename $(notdir $(ECO_CONFIG)))
 ECO_SCAN ?= $(BUILD)/scan_eco
 ECO_SIM ?= $(BUILD)/sim_eco
 ECO_IR_BUILD ?= $(BUILD)/ir_eco
@@ -42,11 +42,20 @@ ECO_CHECK_TARGETS := $(addsuffix -eco,$(ECO_CHECKS))
 # Scripts of the layout stages, which no check may start
 ECO_STAGE_PATTERN := flow/(fabric|tile)/([0-9]_[a-z_]+|eco|merge_gds|picture|trial_route)\.(tcl|py)|tools/synth\.tcl|scripts/(eco_patch|netlist_diff|bump_sources)\.py
 
-.PHONY: own-checks-eco eco-layout-guard eco-floorplan-tables $(ECO_CHECK_TARGETS)
+.PHONY: signoff-fabric-eco eco-config own-checks-eco eco-layout-guard eco-floorplan-tables $(ECO_CHECK_TARGETS)
+
+# check that the ECO's configuration is given
+eco-config:
+	@test -n "$(ECO_CONFIG)" || { echo "eco-config: NOT RUN, set ECO_CONFIG to the ECO's sign-off configuration"; exit 1; }
+	@test -f $(ECO_CONFIG) || { echo "eco-config: NOT RUN, $(ECO_CONFIG) does not exist"; exit 1; }
+
+# sign-off of the ECO's layout
+signoff-fabric-eco: eco-config fabric-eco
+	signoff run $(ECO_CONFIG)
 
 # Every check runs in a make of its own, even where an earlier one failed,
 # and the target fails at the end.
-own-checks-eco:
+own-checks-eco: eco-config
 	@failed=""; \
 	for check in $(ECO_CHECK_TARGETS); do \
 	  echo "own-checks-eco: $$check"; \

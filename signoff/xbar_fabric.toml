@@ -46,3 +46,11 @@ reason = "every response is OKAY and no register is wider than 16 bits, so hresp
 what = "unread_input"
 names = ["hburst", "hprot", "htrans[0]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "the slave treats every transfer alike whatever its burst, protection or NONSEQ/SEQ kind, and no register is wider than 10 bits"
+
+# The register's own runs form a second bench, since the design's bench
+# already holds the twelve runs that a bench may have.
+[[extra_bench]]
+top = "xbar_fabric_tb"
+files = ["tb/xbar_model.sv", "tb/xbar_fabric_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=enable_register", "+test=enable_stop", "+test=enable_reset", "+test=enable_random +seed=1", "+test=enable_random +seed=2"]

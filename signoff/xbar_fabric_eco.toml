@@ -1,81 +1,0 @@
-# Fabric top after the ingress enable ECO, sign-off configuration
-
-include = ["signoff/xbar_fabric.limits.toml", "signoff/xbar_fabric.sources.toml"]
-design = "build/eco/design.json"
-
-[files]
-synth = "build/eco/synth/netlist.v"
-def = "build/xbar_fabric_eco/5_finish.def"
-gds = "build/xbar_fabric_eco/xbar_fabric.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/xbar_fabric_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/xbar_fabric_shift.sdc"]
-
-# hardened output tile, placed eight times
-[[macro]]
-name = "xbar_tile"
-lef = "build/xbar_tile/views/xbar_tile.lef"
-gds = "build/xbar_tile/views/xbar_tile.gds"
-lib = { slow = "build/xbar_tile/views/xbar_tile_ss.lib", typical = "build/xbar_tile/views/xbar_tile_tt.lib", fast = "build/xbar_tile/views/xbar_tile_ff.lib" }
-
-# scan is stitched in the layout
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the fabric's own scan segments and lockup latches are stitched in front of each tile chain after global placement"
-
-# lockup latches where each chain passes from the fabric into a tile
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "a DLLx1 lockup latch between each fabric scan segment and its tile chain holds the shifted bit over the clock skew between the levels"
-
-# register port bits that the register map leaves unused
-[[allow]]
-what = "constant_output"
-names = ["hresp", "hrdata[16]", "hrdata[17]", "hrdata[18]", "hrdata[19]", "hrdata[20]", "hrdata[21]", "hrdata[22]", "hrdata[23]", "hrdata[24]", "hrdata[25]", "hrdata[26]", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[30]", "hrdata[31]"]
-reason = "every response is OKAY and no register is wider than 16 bits, so hresp and the upper half of hrdata are tied low"
-
-[[allow]]
-what = "unread_input"
-names = ["hburst", "hprot", "htrans[0]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
-reason = "the slave treats every transfer alike whatever its burst, protection or NONSEQ/SEQ kind, and no register is wider than 10 bits"
-
-# The register's own runs form a second bench, since the design's bench
-# already holds the twelve runs that a bench may have.
-[[extra_bench]]
-top = "xbar_fabric_tb"
-files = ["build/eco/src/tb/xbar_model.sv", "build/eco/src/tb/xbar_fabric_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=enable_register", "+test=enable_stop", "+test=enable_reset", "+test=enable_random +seed=1", "+test=enable_random +seed=2"]
-
-# the change was made on release 1.1's routed layout before fill
-[frozen]
-start = "build/xbar_fabric/4_route.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-
-# The patched RTL synthesizes to 56 cells more than release 1.1's, so the
-# change may add at most 112. Sign-off's synth_cells counts standard cells
-# (15,249 against 15,193); the difference of the two netlists counts every
-# instance, the eight tiles too (15,257 against 15,201).
-[[goal]]
-figure = "cells_added"
-max = 112
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "rerouted"
-value = "nets_rerouted"
