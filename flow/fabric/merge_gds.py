@@ -90,9 +90,10 @@ def main():
         layout.read(path, block_options)
         print(f"merge_gds: {path} read over {' '.join(names)}")
 
-    # Put each block where the DEF places it. The reader sets a mirrored or
-    # rotated block's origin at the DEF location, so its outline lands a
-    # block's width or height away.
+    # Put each block where the DEF places it. Without the block's LEF, the
+    # reader sets a mirrored or rotated block's origin at the DEF location,
+    # so its outline lands a block's width or height away. With it, which
+    # happens when the LEF path is absolute, the outline is already there.
     placements = def_placements(arguments.def_file, names_of_blocks(layout, arguments.block))
     units = def_units(arguments.def_file)
     scale = 1.0 / (units * layout.dbu)
@@ -101,8 +102,11 @@ def main():
         if name not in placements:
             continue
         box = instance.bbox()
-        wanted = [xy for xy in placements[name] if (round(xy[0] * scale), round(xy[1] * scale)) == (instance.trans.disp.x, instance.trans.disp.y)]
-        if len(wanted) != 1:
+        scaled = [(round(x * scale), round(y * scale)) for x, y in placements[name]]
+        if scaled.count((box.left, box.bottom)) == 1:
+            print(f"merge_gds: {name} at {instance.trans} covers {box} as placed")
+            continue
+        if scaled.count((instance.trans.disp.x, instance.trans.disp.y)) != 1:
             sys.exit(f"merge_gds: no single DEF placement of {name} at {instance.trans.disp}")
         shift = db.Vector(instance.trans.disp.x - box.left, instance.trans.disp.y - box.bottom)
         instance.transform(db.Trans(shift))
