@@ -55,7 +55,7 @@ set cells_before [llength [$block getInsts]]
 edit_begin
 set_dont_touch [get_nets *]
 unset_dont_touch $slow_nets
-repair_design
+repair_design -slew_margin $fabric(routed_slew_margin)
 unset_dont_touch [get_nets *]
 set rewired [edit_end]
 puts "route_eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added on the slow nets, $rewired nets to route again"

@@ -35,6 +35,19 @@ source $flow_dir/fabric/route_passes.tcl
 # front of all its loads, so that the entries of one bit stay together.
 set misses [find_timing_paths -path_delay min -corner ff \
   -slack_max [expr {$fabric(hold_margin) + $fabric(eco_hold_allowance)}] -group_path_count 100000 -endpoint_path_count 1]
+
+# Paths from the input ports take a larger allowance, since flat timing
+# reads them under sign-off.
+set port_misses 0
+foreach end [find_timing_paths -path_delay min -corner ff \
+    -slack_max [expr {$fabric(hold_margin) + $fabric(eco_port_hold_allowance)}] -group_path_count 100000 -endpoint_path_count 1] {
+  set start [get_full_name [[[$end path] start_path] pin]]
+  if {![string match */* $start] && [$end slack] * 1e12 >= $fabric(hold_margin) + $fabric(eco_hold_allowance)} {
+    lappend misses $end
+    incr port_misses
+  }
+}
+puts "route_hold: $port_misses more endpoints behind input ports under their larger allowance"
 puts "route_hold: [llength $misses] endpoints under the hold margin and allowance on the extracted wires"
 if {![llength $misses]} {
   puts "route_hold: nothing to mend, $out/4_route.odb kept"

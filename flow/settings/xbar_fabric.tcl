@@ -128,6 +128,11 @@ set fabric(far_slew_open) 320
 # room for the sign-off extraction.
 set fabric(routed_slew_open) 300
 
+# The repair of those nets keeps this share of the slew limit in hand, in
+# percent. Repaired to the limit itself, it left six tile pins that the
+# router read under 320 ps and sign-off's extraction at up to 326.6 ps.
+set fabric(routed_slew_margin) 10
+
 # Each pass after the first reroutes the nets that the last left open or
 # shorted. Two left 26 of 254 on one layout.
 set fabric(eco_route_passes) 4
@@ -136,6 +141,11 @@ set fabric(eco_route_passes) 4
 # beside them, so the delay cells after routing go on every net this much
 # above the margin.
 set fabric(eco_hold_allowance) 5
+
+# Paths from the input ports take this allowance instead. Sign-off read
+# the in_data entries up to 9 ps under the router, and flat timing, whose
+# mean arrival takes in the tiles' registers, 4 ps under sign-off.
+set fabric(eco_port_hold_allowance) 9
 set fabric(eco_hold_cell) HB1xp67_ASAP7_75t_L
 
 # The first route of the fabric gets as many passes. A small change in the
