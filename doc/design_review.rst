@@ -160,7 +160,10 @@ The plan of the ingress port enable register was read once, before its RTL
 and testbench changes were written, by a reader who had no part in it and
 was given only the specification, the interface description and the plan.
 Each row below is a finding of that reading, with its resolution and the test
-or run that covers it. The ``enable_*`` runs are the patched testbench's own.
+or run that covers it. From release 1.3 the register is base function of the
+fabric, and the last column names the tests that cover it there. The
+``enable_*`` runs are the testbench's own and form the extra bench of the
+fabric's sign-off, on RTL and netlists.
 
 .. list-table::
    :header-rows: 1
@@ -173,36 +176,39 @@ or run that covers it. The ``enable_*`` runs are the patched testbench's own.
    * - "Exactly as release 1.1" is false: a read of 0x120 now returns 0xFF,
        a write there now takes effect, and one scan chain is longer.
      - High
-     - The claim is restated as identical on every port, cycle for cycle,
-       while no transfer addresses 0x120 to 0x123. The longer chain and its
-       flipped inversion are in the specification.
-     - ``workload`` summary and figures equal to release 1.1's on the
-       patched design; ``ahb`` and ``random`` with the new map; the scan
-       shift simulation of the ECO layout
+     - The claim was restated for release 1.2 as identical on every port,
+       cycle for cycle, while no transfer addresses 0x120 to 0x123. From
+       release 1.3 the documents describe the register as part of the
+       fabric, and the scan trace gives every chain's length and inversion.
+     - The design bench's runs, ``workload`` included, in the fabric's
+       sign-off; ``ahb`` and ``random`` with the register in the map; the
+       scan shift simulation of the fabric
    * - Byte lanes and read or write must come from the address phase, not
        the bus in the data phase.
      - High
-     - The register uses the slave's existing ``lane0`` register, loaded
+     - The register uses the slave's ``lane0`` register, loaded
        with the accepted address phase, and ``read_pending``, high exactly
        in a read's first data-phase cycle.
      - ``enable_register`` (sizes, lanes, back-to-back transfers, other
-       slave's wait states), ``enable_random``
+       slave's wait states), ``enable_random``, and the lane and read
+       mutants of ``make enable-mutants``
    * - Other readers or copies of the ``in_ready`` register could take low
        for full.
      - High
      - The release 1.1 layout has one ``in_ready`` register per port. At
        each of the eight, its output drives only the port, two or three
        gates of the push term and the next scan input.
-     - Netlist read of the release layout; the occupancy and delivery
-       checks of ``enable_stop`` and ``enable_random``
+     - The occupancy and delivery checks of ``enable_stop`` and
+       ``enable_random`` in the fabric's sign-off and in ``make
+       enable-gatesim`` on the routed fabric
    * - The AND sits on the late credit path to ``in_ready``.
      - High
-     - The AND follows release 1.1's next-state logic. At SS with
-       sign-off's parasitics the eight ``in_ready`` inputs keep 139 to 226 ps
-       of setup slack (195 to 303 ps in release 1.1). The ECO layout's worst
-       setup path is a new one, ``rst_n`` into an enable bit, at +86.4 ps
-       (+104.4 ps in release 1.1).
-     - Sign-off of the ECO layout (slack), flat timing with the tiles
+     - The AND follows the skid buffer's next-state logic. In release 1.2,
+       at SS with sign-off's parasitics, the eight ``in_ready`` inputs kept
+       139 to 226 ps of setup slack (195 to 303 ps in release 1.1), and the
+       worst setup path was a new one, ``rst_n`` into an enable bit, at
+       +86.4 ps (+104.4 ps in release 1.1).
+     - Sign-off timing of the fabric, flat timing with the tiles
    * - The documents of release 1.2 are not listed.
      - High
      - The specification, the interface description, the integration notes
@@ -211,8 +217,7 @@ or run that covers it. The ``enable_*`` runs are the patched testbench's own.
    * - Read data must be qualified by a read, or ``hrdata`` shows 0xFF after
        a write.
      - Medium
-     - ``hrdata`` loads read data only when ``read_pending`` is high, and
-       the patch's read term includes it.
+     - ``hrdata`` loads read data only when ``read_pending`` is high.
      - ``enable_register`` (read after write, write after read)
    * - A halfword at 0x121 and transfers above a word are not settled.
      - Medium
@@ -227,28 +232,31 @@ or run that covers it. The ``enable_*`` runs are the patched testbench's own.
        ``enable_random``
    * - The scan chain, splice point and parity are not named.
      - Medium
-     - The nine registers go in front of the register slave's
-       ``read_pending`` register. That chain grows by nine and its output
-       inversion flips.
-     - Scan shift simulation of the ECO layout
+     - In release 1.2 the nine registers went in front of the register
+       slave's ``read_pending`` register, so that chain grew by nine and its
+       output inversion flipped. From release 1.3 the scan stitching takes
+       them with the fabric's other flops, and the scan trace names every
+       chain's length and inversion.
+     - Scan shift simulation of the fabric
    * - The clocking of the new registers is not settled.
      - Medium
      - No clock gate. The enable register holds its value through its own
-       input mux, and all nine hang on the nearest leaf of the tree.
-     - Clock-tree slew and clock offsets on the ECO layout
+       input mux, and the tree builder clocks all nine with the fabric's
+       other ungated flops.
+     - Clock-tree slew and clock offsets on the fabric's layout
    * - A difference found on random values is not a proof.
      - Medium
      - It is a screen that names the registers to change. Sign-off's
-       equivalence of the ECO layout with the synthesized patched RTL and
+       equivalence of the fabric's layout with its synthesized netlist and
        with the RTL is the proof.
-     - Sign-off ``equiv`` and ``rtl`` of the ECO configuration
+     - Sign-off ``equiv`` and ``rtl`` of the fabric
    * - The verification list misses bus and ingress corner cases.
      - Medium
      - IDLE and BUSY, other slaves' wait states, sizes and offsets, writes
        around reset, a full skid buffer and a per-cycle ``in_ready``
        assertion were added.
      - ``enable_register``, ``enable_stop``, ``enable_reset``,
-       ``enable_random``
+       ``enable_random``, and the decode mutants of ``make enable-mutants``
    * - "The other ports keep one cell per output per cycle" is impossible
        under rotating traffic with a port disabled.
      - Medium
@@ -270,9 +278,9 @@ or run that covers it. The ``enable_*`` runs are the patched testbench's own.
      - Not added in release 1.2. The integration notes bound what is still
        delivered after a bit is cleared.
      - None
-   * - Port hold, long nets and power are risks of the ECO.
+   * - Port hold, long nets and power are risks of the register.
      - Note
-     - Delay cells at the register-port paths into the new registers,
-       repair on the new nets only, and power and drop checked again.
-     - The ECO stage's reports, sign-off of the ECO configuration, IR per
-       instance on the ECO layout
+     - The fabric's flow repairs hold and long nets on the register's paths
+       with the rest of the fabric, and power and drop are checked on the
+       whole layout.
+     - Sign-off of the fabric (timing and ir), the per-instance IR map

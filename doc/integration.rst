@@ -39,10 +39,11 @@ File                                                Level   Contents
 ``xbar_fabric_ss.spef``, ``xbar_fabric_ff.spef``    fabric  Parasitics of the fabric's own wiring
 ``xbar_fabric_func.sdc``, ``_shift.sdc``            fabric  Constraints of each mode as the fabric
                                                             was signed off
-``xbar_fabric_eco/``                                fabric  The fabric with ``INGRESS_ENABLE`` (release
-                                                            1.2), its files named as above
 ``MANIFEST``                                        both    MD5 sum of every file above
 ==================================================  ======  ==========================================
+
+The fabric's views contain the register ``INGRESS_ENABLE`` with the rest of
+the fabric's logic (see the section Ingress port enable).
 
 Each level is extracted once with the kit's single set of RC rules, so the
 SPEF files of a level are copies of one extraction, named for the corner.
@@ -138,17 +139,21 @@ pin to the centre of the spine. There an H-tree splits north and south, and
 each branch splits again between its two tile rows, so that the four taps,
 one for each row on the spine's axis, see the same wire and the same cells.
 Only the trunk and the H-tree are placed by script. The tree builder makes
-everything below the taps, the gated branches first. Each tile's ``clk`` pin
-has its own ``BUFx6f_ASAP7_75t_L`` hung directly on its row's tap, and each
-of the fabric's registers on the credit loop has its own buffer.
+everything below the taps, the gated branches first, to a clock slew of
+60 ps. Each tile's ``clk`` pin has a ``BUFx6f_ASAP7_75t_L`` hung directly on
+its row's tap and two more in series behind it, and each of the fabric's
+registers on the credit loop has its own buffer.
 
-The fabric's registers at both ends of the credit loop and of the broadcast
-are balanced to the tiles' registers, which sit at the tile's clock pin plus
-the tile's own insertion delay. A loop register, or a leaf net's broadcast
-registers, that arrives more than 12 ps earlier gets one more buffer. The
-tile's insertion delay is 218.5 ps at SS in its current layout, as the
-tile's clock report ``build/xbar_tile/views/xbar_tile.clocks.txt`` gives it,
-and the tile's Liberty views carry it in their arcs from ``clk``.
+The fabric's registers on the credit loop, its broadcast registers and the
+skid entries that feed them are balanced against the latest of them: a loop
+register, or a leaf net of broadcast registers or of skid entries, that
+arrives more than 20 ps earlier gets one more buffer, round by round. The
+buffers in front of each tile's ``clk`` pin then put the tiles' registers,
+at the pin plus the tile's own insertion delay, in the middle of the loop
+and broadcast registers. The tile's insertion delay is 218.5 ps at SS in its
+current layout, as the tile's clock report
+``build/xbar_tile/views/xbar_tile.clocks.txt`` gives it, and the tile's
+Liberty views carry it in their arcs from ``clk``.
 
 =======================================================  =====  =========
 Quantity                                                 Limit  Corners
@@ -164,9 +169,9 @@ finished layouts and writes
 ``build/xbar_fabric/reports/clock_skew_LEVEL_CORNER.txt``, and sign-off
 checks the slew. The report's row ``port_registers_from_mean`` gives the
 spread of the fabric's port registers about their mean arrival. The port
-budgets count from that mean, which lies about 410 ps after the ``clk`` pin
-at SS and about 250 ps at FF, so your tree must clock the neighbouring
-registers at that arrival.
+budgets count from that mean, which lies 447 ps after the ``clk`` pin at SS
+and 279 ps at FF in working run W4 of release 1.3, so your tree must clock
+the neighbouring registers at that arrival.
 
 Reset
 -----
@@ -219,9 +224,10 @@ netlists in ``build/``, writes each chain's length and inversions to
 ``build/scan/xbar_fabric/chains.txt``, and shifts a 512-bit pattern through
 all 16 chains at 10 ns in simulation. It passes only when each bit comes out
 as that table predicts, and ``make scan-sim-tile`` does the same for the
-tile. Take the chain lengths for your patterns from the table. Release 1.2
-adds nine flops to one fabric chain, which reverses that chain's inversion,
-so patterns written for release 1.1 no longer fit it.
+tile. Take the chain lengths for your patterns from the table. Release 1.3
+is a new layout of the fabric, and its chains can differ from those of
+earlier releases in length and inversion, so patterns written for an
+earlier release may not fit them.
 
 Power
 -----
@@ -368,22 +374,23 @@ phase at edge N + 3, so the port can hand over cells at edges N + 2 to
 N + 4. Hold the port's source quiet across reset if it must not send in that
 window.
 
-Software written for release 1.1 found nothing at 0x120. In release 1.2 a
+Software written for release 1.1 found nothing at 0x120. From release 1.2 a
 write there takes effect, so check that no routine clears or sweeps the
-unmapped part of the window.
+window above the ``VTIME`` registers.
 
 Known limitations
 -----------------
 
-The README gives the sign-off status of both levels, and ``signoff/pending``
-lists each target that is not met yet. The closing ``make signoff`` signed
-off both levels on the layout of run E4 (the run records Fabric sign-off,
-section Closing runs, and Fabric closure, runs E0 to E4).
+The README gives the sign-off status of both levels from the release's
+closing ``make signoff``, and ``signoff/pending`` lists each target that is
+not met yet.
 
 * Detailed routing of the fabric starts with global-route overflow, which the
-  route stage allows up to 200 tracks. Run E4 left 140 tracks, chiefly at
-  the corridor mouths under the M5 straps' via stacks and in the north
-  margin west of the spine. Detailed routing ends with no violation.
+  route stage allows up to 200 tracks. Working run W4 of release 1.3 leaves 3
+  tracks at the route stage's global route, in the spine near the north
+  margin, and 21 after its repairs, and its first detailed route pass ends
+  with no violation. Its far nets that cross a corridor on M7 still broke
+  that first pass on release 1.1's tree (``runs/base_respin.rst``).
 * The router's buffering of nets over hardened blocks against crosstalk is
   turned off at the fabric's route stage, because it added buffers that no
   limit asks for. No crosstalk analysis is among the project's sign-off
@@ -402,7 +409,8 @@ section Closing runs, and Fabric closure, runs E0 to E4).
   unreachable under that protocol (the Specification, section Credit rule).
   If you use the tile with other logic, keep to the credit rule, which the
   testbench asserts at every crosspoint.
-* The fabric carries 9,233 hold cells, set by the derates on its clock
-  latency, which ``signoff/pending`` lists.
+* The fabric carries 2,960 hold cells in working run W4 of release 1.3, set
+  chiefly by the derates on its clock latency, which ``signoff/pending``
+  lists.
 * ``INGRESS_ENABLE`` has no status bit, so software cannot see when a
   disabled port has drained (see the section Ingress port enable).

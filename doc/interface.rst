@@ -380,7 +380,7 @@ While ``in_ready[i]`` is low because bit i is 0, the fabric ignores
 may change freely. The hold rule above applies again from the first cycle in
 which ``in_ready[i]`` is high, so a cell that the source still offers then is
 taken. Cells that port i handed over are stamped, dispatched and delivered
-as before. Nothing else reads the bit, so weights, stamps, virtual times,
+like any others. Nothing else reads the bit, so weights, stamps, virtual times,
 credits and the other ports are unaffected, and every enabled port keeps
 handing over one cell per cycle when offered.
 
@@ -478,12 +478,9 @@ any of 0x120 to 0x123. The bits then take ``hwdata[7:0]``. Byte writes to
 0x121 to 0x123 and halfword writes to 0x122 and 0x123 change nothing, and
 bits 31:8 read 0.
 
-``INGRESS_ENABLE`` came in with release 1.2, by a functional ECO on the
-layout of release 1.1. In release 1.1 the word at 0x120 read 0 and ignored
-writes. With every bit at 1 the fabric behaves as release 1.1 on every
-port, cycle for cycle, as long as no transfer addresses 0x120 to 0x123.
-Note that software which clears or sweeps the unmapped window with writes
-now turns ingress ports off.
+``INGRESS_ENABLE`` was added in release 1.2 by a functional ECO and is base
+function of the fabric from release 1.3. Note that software which clears or
+sweeps the window with writes reaches it and turns ingress ports off.
 
 Requests that meet
 ------------------
@@ -643,9 +640,9 @@ chain. The latch is transparent while the clock is low, so the fabric's first
 flop takes the tile's last bit at the next rising edge. Each scan flop passes
 its bit on inverted, and the latch does not invert, so a bit comes out
 inverted when the number of flops it passed is odd. The chain lengths follow
-from the netlist, and the specification, section Scan, estimates them.
-Release 1.2 adds nine flops to one fabric chain, which reverses that chain's
-inversion.
+from the netlist, and the specification, section Scan, estimates them. The
+scan trace of the delivered layout gives each chain's length and inversion
+(see the integration notes, section Scan).
 
 In functional mode ``scan_en`` must be 0, ``scan_in`` is ignored and
 ``scan_out`` shows the last flop of each chain.

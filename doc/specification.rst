@@ -425,22 +425,22 @@ Ingress port enable
 
 ``INGRESS_ENABLE`` lets software take one ingress port out of service, for
 example while its segmenter is brought up, without the fabric's reset, which
-stops all eight ports. It came in with release 1.2 as a functional ECO on
-the routed layout of release 1.1. No port was added at either level, and
-the tile is unchanged.
+stops all eight ports. The register was added in release 1.2 by a functional
+ECO and is base function of the fabric from release 1.3. It needs no port at
+either level, and the tile does not see it.
 
 The eight enable bits sit in the AHB-Lite slave beside the weights. A ninth
 register, the access flag, is loaded every cycle with "address phase
 accepted and ``haddr[11:2]`` selects 0x120", so it is high in the data phase
-of an access to the register. The slave's existing registers of the address
-phase qualify the access. The read-wait register is high exactly in the
-first data-phase cycle of a read and so tells a read from a write, and the
-lane-0 register holds whether the transfer includes byte lane 0. The bits
-take ``hwdata[7:0]`` at the end of a write's data phase with the access flag
-and lane 0 set. For a read, the access flag selects the bits into bits 7:0
-of the read data, after the weight and virtual-time cases. ``hrdata`` takes
-the read data only in a read's first data-phase cycle, as before, so it
-stays 0 after a write.
+of an access to the register. Two registers that the slave loads from the
+accepted address phase qualify the access. The read-wait register is high
+exactly in the first data-phase cycle of a read and so tells a read from a
+write, and the lane-0 register holds whether the transfer includes byte
+lane 0. The bits take ``hwdata[7:0]`` at the end of a write's data phase
+with the access flag and lane 0 set. For a read, the access flag selects the
+bits into bits 7:0 of the read data, after the weight and virtual-time
+cases. ``hrdata`` takes the read data only in a read's first data-phase
+cycle, so it stays 0 after a write.
 
 .. list-table::
    :header-rows: 1
@@ -464,35 +464,33 @@ Reset has priority over both loads. At every edge that samples ``rst_n``
 low the bits go to 1 and the access flag to 0, so a write that meets reset
 is abandoned like any other.
 
-The bit of port i reaches its skid buffer through the ingress unit. An AND
-of the bit sits in front of the ``in_ready`` flop, after the next-state
-logic of release 1.1.
+The bit of port i reaches its skid buffer through the ingress unit, where it
+gates the next state of the ``in_ready`` flop.
 
 ::
 
-   next in_ready[i] = INGRESS_ENABLE[i] AND (next in_ready[i] of release 1.1)
+   next in_ready[i] = INGRESS_ENABLE[i] AND (count[i] + push[i] - pop[i] < 2)
+
+Here ``count[i]`` is the number of cells in skid buffer i, ``push[i]`` is
+``in_valid[i]`` AND ``in_ready[i]``, and ``pop[i]`` is the scheduler's pop
+of the buffer in this cycle.
 
 The AND takes the register bit and not the write data, so the port sees a
 change one edge after the register. The interface description, section
 Handshakes, gives the exact edges. Each port has one ``in_ready`` flop. Its
-only loads are the port, the push (``in_valid`` AND ``in_ready``) and the
-scan path, and no logic takes a low ``in_ready`` to mean a full buffer, so a
-port disabled with zero or one cells keeps its buffer in order. Nothing else
-reads the bit. Cells that the port handed over are stamped, dispatched and
-delivered as before, and the weights, stamps, virtual times, credits and the
-other ports do not see it. Every enabled port keeps handing over one cell
-per cycle when offered.
+only loads are the port, the push and the scan path, and no logic takes a
+low ``in_ready`` to mean a full buffer, so a port disabled with zero or one
+cells keeps its buffer in order. Nothing else reads the bit. Cells that the
+port handed over are stamped, dispatched and delivered like any others, and
+the weights, stamps, virtual times, credits and the other ports do not see
+the bit. Every enabled port keeps handing over one cell per cycle when
+offered.
 
 The AND adds one gate to the ``in_ready`` path, which carries the tile's
-late credit through the pop (see the section Timing budgets). The nine new
-registers are scan flops with a hold mux on the ungated clock, with no clock
-gate of their own, so the clock tree needs no new branch. They hang on the
-leaf net of the fabric's tree nearest them, and they lengthen one fabric
-chain by nine (see the section Scan).
-
-With every bit at 1 the fabric is identical to release 1.1 on every port,
-cycle for cycle, while no transfer addresses 0x120 to 0x123. A read there
-now returns 0xFF where release 1.1 returned 0, and a write takes effect.
+late credit through the pop (see the section Timing budgets). The nine
+registers are scan flops on the ungated clock. The enable bits hold their
+value through an input mux, not a clock gate. The clock tree and the scan
+chains take them with the rest of the fabric's flops (see the section Scan).
 
 Reset
 -----
@@ -724,7 +722,8 @@ the other two channels carry inputs 4 to 7.
 
 Ingress pins of ports 0 to 3 are on the north edge and those of ports 4 to 7
 on the south edge. The AHB-Lite pins and ``clk`` are on the north edge at the
-spine. The fabric routes signals on M1 to M7, and M8 and M9 carry power only.
+spine. Every pin stands inside the die, with one end of its shape on the die
+edge. The fabric routes signals on M1 to M7, and M8 and M9 carry power only.
 
 Broadcast routing
 ~~~~~~~~~~~~~~~~~
@@ -775,7 +774,11 @@ VSS pins on the M6 straps. The fabric carries C4 bumps with 16 um pads on a
 50 um pitch, alternating VDD and VSS in both directions, on M9, with M8
 below. M8 and M9 are close to solid.
 M7 straps reach the tiles' M6 pins and the fabric's own M5 and M6 grid, and
-are kept sparse over the tiles to leave M7 tracks for the broadcast.
+are kept sparse over the tiles to leave M7 tracks for the broadcast. The M5
+straps meet the rails through via stacks everywhere but in the corridors'
+mouths, the first 12 um of each corridor and 2 um of the spine beside it,
+where every corridor net passes. The rails there are fed from the stacks on
+either side.
 
 Drop shares
 ~~~~~~~~~~~
@@ -883,11 +886,15 @@ tap for each row would put the rows about 52 ps apart at SS. The taps are
 within 10 ps of each other at SS and FF.
 
 Only the trunk and the H-tree are placed by script. The tree builder makes
-everything below the taps, gated branches included, and gated leaf nets that
-come out unbalanced are evened with buffers afterwards. Each tile's ``clk``
-pin is at the middle of its inner short edge. The fabric's own registers are
-balanced to the tiles' insertion delay, so that the registers at both ends of
-the credit loop and of the broadcast are within 30 ps of each other.
+everything below the taps, gated branches included, to a clock slew of
+60 ps, which leaves room under the 75 ps that the clock paths allow. The
+fabric's registers on the credit loop, its broadcast registers and the skid
+entries that feed them are then balanced against the latest of them with
+buffers. Each tile's ``clk`` pin is at the middle of its inner short edge,
+and buffers in front of it delay the tile until its registers, at the pin's
+arrival plus the tile's own insertion delay, lie in the middle of the
+fabric's boundary registers. The registers at both ends of the credit loop
+and of the broadcast are so within 30 ps of each other.
 
 Clock gates are ASAP7 ICG cells behind the project's wrapper, with their test
 enable on ``scan_en``.
@@ -908,12 +915,10 @@ the RTL, and the latch feeds only a scan flop's SI, which functional mode
 does not see, so the equivalence checks compare the tiles' inputs unchanged.
 The fabric has 6,030 flops of its own, chiefly the skid buffers, broadcast
 registers and F and W tables, about 376 a segment, so a fabric chain is
-about 4,100 flops long. That count is the 6,021 flops of release 1.1 and the
-nine registers of the ingress port enable. The nine are stitched into one
-chain just ahead of the AHB-Lite slave's read-wait register, so that chain
-is nine flops longer than in release 1.1. Nine is odd, and the chain's
-output inversion is therefore the reverse of release 1.1's. The scan trace
-of the layout names the chain.
+about 4,100 flops long. The count includes the nine registers of the
+ingress port enable. Each segment takes an equal share of the flops on its
+tile's side of the die, and the scan trace of the layout gives every chain's
+length and inversion.
 
 ASAP7's scan flop has only an inverted output, so each flop passes its bit
 on inverted. A chain of an odd number of flops returns the pattern inverted,
@@ -959,6 +964,8 @@ these rules in each run.
 * No crosspoint holds more than D cells.
 * Each stamp lies within (D + 6) x 1023 of ``V[j]``.
 * No port hands over a transfer while the logic behind it is in reset.
+* No ``in_ready[i]`` is high in a cycle that follows a cycle in which bit i
+  of ``INGRESS_ENABLE`` was 0.
 
 Two short simulations of the project's own complete the checks. One shifts a
 pattern through every scan chain and allows for the inversion. The other is a
