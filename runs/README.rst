@@ -66,6 +66,18 @@ study route 1.1    fabric  route pass 1   n/a         n/a       n/a      106/131
 closing 1.2        tile    GDS            +200.6      0         +5.5     0         0    3,977        release_1_2.rst
 closing 1.2        fabric  GDS            +104.4      0         +8.5     106/131   0    5,882        release_1_2.rst
 closing 1.2 ECO    fabric  GDS            +86.4       0         +8.5     n/a       0    5,890        release_1_2.rst
+respin N1          fabric  global route   +55.8       0         +7.3     79/122    225  5,806        base_respin.rst
+respin N2          fabric  global route   +25.0       0         +6.5     79/196    n/a  5,790        base_respin.rst
+respin N3          fabric  global route   +96.8       0         +7.0     79/99     n/a  5,774        base_respin.rst
+respin N4a         fabric  global route   +54.7       0         +7.2     79/109    0    5,880        base_respin.rst
+respin N4b         fabric  global route   +43.5       0         +7.3     11/3      0    5,744        base_respin.rst
+respin N5          fabric  global route   +43.7       0         +7.0     11/12     n/a  5,813        base_respin.rst
+respin N6          fabric  global route   +48.1       0         +7.3     11/5      n/a  5,775        base_respin.rst
+respin N7          fabric  global route   +17.7       0         +7.0     2,928     n/a  6,210        base_respin.rst
+respin copies      fabric  global route   +47.0       0         n/a      11,750    n/a  6,874        base_respin.rst
+respin W1          fabric  GDS            +66.4       0         +3.1     n/a/3     0    5,757        base_respin.rst
+respin W4          tile    GDS            +200.6      0         +5.5     0         0    3,977        base_respin.rst
+respin W4          fabric  GDS            +66.4       0         +5.7     n/a/3     0    5,765        base_respin.rst
 =================  ======  =============  ==========  ========  =======  ========  ===  ===========  ========================
 
 Area is the cell area without the tiles for the fabric. WNS marked (est.)
@@ -75,4 +87,7 @@ from E0 on. E8 to E15 keep E4's placement, so their trial route is E4's.
 E11 and E12 were stopped in detailed routing. The per-instance IR map
 has its own record, ``ir_map.rst``. The study trials stop after the
 route stage's global route, whose slack and hold they give, and the study's
-route row is release 1.1's first detailed route pass run again.
+route row is release 1.1's first detailed route pass run again. The respin
+trials N1 to N7 stop there too; their DRC column is one detailed route
+pass on that global route where it was run, and N7's and the copies'
+overflow is the route stage's alone (2,012 and 13,271 at the trial route).
