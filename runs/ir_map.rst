@@ -190,3 +190,13 @@ Sign-off read 0.89 mV (0.127%) on VDD and 0.68 mV on VSS for the same
 layout at 3.18 mW, where this analysis draws 3.38 mW. Sign-off takes each
 cell's power from simulating the routed netlist, and the gap in the worst
 drop, 38% on VDD, is larger than the 6% in power. It was not traced.
+
+Release 1.3's working run
+-------------------------
+
+``make ir-maps`` on working run W4 of release 1.3 rewrote ``ir/``. The
+tiles read up to 0.444% (tile 4, VDD) and the fabric's own cells 1.180% on
+VDD and 1.971% on VSS, against 3%. The fabric's cells read 1.087% in
+release 1.2. The rise follows the rail vias that W4 leaves out of the
+corridor mouths, where the rails are fed from the stacks on either side
+(``base_respin.rst``, item f).
