@@ -327,8 +327,13 @@ W4's layouts, for comparison with the release's closing run::
 
 The tile's sums are release 1.2's. W4's build was made by stages at
 changing commits, each stage rerun from the floorplan when the settings
-changed, so only the closing run from a clean checkout stands for the
-release.
+changed, and every stage stamp of it matches commit ``533ffb0``'s files. A
+new clone of ``533ffb0``, with W4's tile build copied into an empty
+``build/``, rebuilt the fabric from synthesis to GDS at 8 threads in 3
+minutes 54 seconds, and its synthesized netlist, route and finish DEF files
+and final netlist have the sums above; its GDS equals W4's record by record
+without the header dates. Only the closing run from a clean checkout
+stands for the release.
 
 .. image:: base_respin/xbar_fabric_w4.png
    :width: 320
