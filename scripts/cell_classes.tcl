@@ -109,7 +109,7 @@ set rows {
   port_output  {port buffers, outputs}       {^output\d+$}                                                {place}
   lockup       {scan lockup latches}         {^scan_lockup_\d+$}                                          {place}
   clock_htree  {clock trunk and H-tree}      {^clock_(trunk_(top|middle|centre)|branch_(north|south)|tap_\d+)$} {cts}
-  clock_offset {clock offset buffers}        {^clock_(offset(_tile_)?|balance|tile_delay)\d*$}                   {cts}
+  clock_offset {clock offset buffers}        {^clock_(offset(_tile_)?|balance|tile_delay|skid_loop)\d*$}                   {cts}
   clock_tree   {clock tree cells}            {^clk(buf|inv|load|gate)_}                                   {cts}
   hold         {hold cells}                  {^(hold(_eco)?|[a-z_]+_eco_hold)\d+$}                             {cts route eco}
   repair       {repair buffers}              {^(load_slew|max_length|max_cap|fanout|rebuffer|split|wire|clone|gate_clone)\d+$} {place cts route eco}

@@ -247,6 +247,62 @@ foreach inst $tiles {
 puts "cts: delayed [dict size $credit_clocks] credit-loop registers and $tile_index tiles' clock pins"
 detailed_placement
 
+# hang each skid's occupancy registers on its broadcast gate's leaf
+# The count and read pointer launch the stamp arithmetic into the broadcast
+# registers. On leaves of their own, the two clock paths could part at the
+# H-tree's branch, and the 5% derates on the separate tree cost those paths
+# setup and hold alike, which took two hold cells into one stamp bit's
+# input. Fed from the broadcast gate's own leaf, they share the tree down
+# to it, and the balancing step below builds the rest of their delay as a
+# chain of their own.
+set occupancy [dict create]
+foreach cell [get_cells -filter "ref_name =~ SDFH*" *] {
+  if {[regexp {^(.*)\.u_skid\.(count\[[0-9]+\]|read_pointer)\$} [get_full_name $cell] -> ingress]} {
+    dict lappend occupancy $ingress $cell
+  }
+}
+set skid_loop_clocks [dict create]
+foreach gate [get_cells *.u_broadcast_gate.u_icg] {
+  set ingress [string range [get_full_name $gate] 0 [string first .u_broadcast_gate [get_full_name $gate]]-1]
+  set leaf_net [[sta::sta_to_db_pin [get_pins -of_objects $gate -filter "name == CLK"]] getNet]
+  set clock_pins {}
+  foreach cell [dict get $occupancy $ingress] {
+    set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set offset_net [$iterm getNet]
+    set offset_buffer [[lindex [$offset_net getITerms] 0] getInst]
+    foreach driver [$offset_net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set offset_buffer [$driver getInst]
+      }
+    }
+    $iterm disconnect
+    if {[llength [$offset_net getITerms]] == 1 && [string match clock_offset* [$offset_buffer getName]]} {
+      odb::dbInst_destroy $offset_buffer
+      odb::dbNet_destroy $offset_net
+    }
+    $iterm connect $leaf_net
+    dict unset credit_clocks [get_full_name $clock_pin]
+    lappend clock_pins $clock_pin
+  }
+  if {![llength $clock_pins]} {
+    error "cts: no occupancy registers found in $ingress"
+  }
+  set x 0.0
+  set y 0.0
+  foreach pin $clock_pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  insert_buffer -buffer_cell $fabric(clock_offset_buffer) -load_pins $clock_pins \
+    -location [list [expr {$x / [llength $clock_pins]}] [expr {$y / [llength $clock_pins]}]] \
+    -buffer_name clock_skid_loop -net_name clock_skid_loop_net
+  dict set skid_loop_clocks $ingress $clock_pins
+}
+puts "cts: [dict size $skid_loop_clocks] skids' occupancy registers hung on their broadcast gate's leaf"
+detailed_placement
+
 # Stitch the chains again along the leaf nets of the tree. Stitched by
 # place alone, some 2,500 links needed hold cells at the fast corner.
 set chain_file $out/3_cts.chains.txt
@@ -275,19 +331,44 @@ puts "cts: taps at [lmap a $arrivals {format %.1f $a}] ps, spread [format %.1f $
 # latency from its timing view.
 set handle [open $::env(TILE_CLOCKS) r]
 set tile_latency ""
+set tile_latency_ff ""
 while {[gets $handle line] >= 0} {
-  if {[regexp {at ss, latency ([0-9.]+) ps mean} $line -> tile_latency]} {
-    break
-  }
+  regexp {at ss, latency ([0-9.]+) ps mean} $line -> tile_latency
+  regexp {at ff, latency ([0-9.]+) ps mean} $line -> tile_latency_ff
 }
 close $handle
-if {$tile_latency eq ""} {
-  error "cts: no latency at ss in $::env(TILE_CLOCKS)"
+if {$tile_latency eq "" || $tile_latency_ff eq ""} {
+  error "cts: no latency at ss or ff in $::env(TILE_CLOCKS)"
 }
+
 proc tile_target {} {
   global tile_latency
   set arrivals [lmap pin [get_pins g_tile*/clk] {get_property $pin arrival_max_rise}]
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $tile_latency}]
+}
+
+# Latest clock arrival at one corner of each register's clock pin, in ps,
+# from the capture clock of its hold check. With both corners loaded, a
+# pin's arrival properties give the slow corner's alone.
+proc corner_arrivals {corner clock_pins} {
+  set data_pins {}
+  foreach pin $clock_pins {
+    lappend data_pins [get_pins -of_objects [$pin instance] -filter "name == D"]
+  }
+  set arrivals [dict create]
+  foreach end [find_timing_paths -corner $corner -path_delay min -to $data_pins -group_path_count 1000000 -endpoint_path_count 1] {
+    dict set arrivals [get_full_name [[$end pin] instance]] [expr {[$end target_clk_delay] * 1e12}]
+  }
+  return $arrivals
+}
+proc tile_registers_at {corner} {
+  global tile_latency tile_latency_ff
+  set ends [find_timing_paths -corner $corner -path_delay min -to [get_pins g_tile*/cin_*] -group_path_count 1000000 -endpoint_path_count 1]
+  set sum 0.0
+  foreach end $ends {
+    set sum [expr {$sum + [$end target_clk_delay] * 1e12}]
+  }
+  return [expr {$sum / [llength $ends] + ($corner eq "ss" ? $tile_latency : $tile_latency_ff)}]
 }
 
 # registers at the tile boundary
@@ -307,19 +388,48 @@ proc group_arrival {pins} {
   }
   return [expr {$sum / [llength $pins]}]
 }
-proc boundary_range {} {
-  global credit_clocks broadcast_clocks
-  set arrivals {}
+proc boundary_groups {} {
+  global credit_clocks broadcast_clocks skid_loop_clocks
+  set groups {}
   dict for {name pin} $credit_clocks {
-    lappend arrivals [get_property $pin arrival_max_rise]
+    lappend groups [list $pin]
+  }
+  dict for {ingress pins} $skid_loop_clocks {
+    lappend groups $pins
   }
   dict for {net members} $broadcast_clocks {
-    lappend arrivals [group_arrival [dict values $members]]
+    lappend groups [dict values $members]
   }
+  return $groups
+}
+proc boundary_range {} {
+  set arrivals [lmap group [boundary_groups] {group_arrival $group}]
   return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
-lassign [boundary_range] early late
-puts "cts: tile registers at [format %.1f [tile_target]] ps, boundary registers [format %.1f $early] to [format %.1f $late] ps before balancing"
+
+# Worse of the two corners' distances from the middle of the boundary
+# registers to the tiles' registers
+proc tile_centring {} {
+  set worst 0.0
+  set errors {}
+  set groups [boundary_groups]
+  foreach corner {ss ff} {
+    set arrivals [corner_arrivals $corner [concat {*}$groups]]
+    set means {}
+    foreach group $groups {
+      set sum 0.0
+      foreach pin $group {
+        set sum [expr {$sum + [dict get $arrivals [get_full_name [$pin instance]]]}]
+      }
+      lappend means [expr {$sum / [llength $group]}]
+    }
+    set middle [expr {([tcl::mathfunc::min {*}$means] + [tcl::mathfunc::max {*}$means]) / 2.0}]
+    set error [expr {$middle - [tile_registers_at $corner]}]
+    lappend errors [format %.1f $error]
+    set worst [expr {max($worst, abs($error))}]
+  }
+  return [list $worst $errors]
+}
 
 # balance the boundary registers
 # The credit loop and the broadcast allow 30 ps between a fabric register
@@ -339,10 +449,13 @@ foreach cell [get_cells -filter "ref_name =~ SDFH*" *] {
   }
 }
 proc clock_groups {} {
-  global credit_clocks broadcast_clocks skid_clocks
+  global credit_clocks broadcast_clocks skid_clocks skid_loop_clocks
   set groups {}
   dict for {name pin} $credit_clocks {
     lappend groups [list $pin]
+  }
+  dict for {ingress pins} $skid_loop_clocks {
+    lappend groups $pins
   }
   foreach leaves [list $broadcast_clocks $skid_clocks] {
     dict for {net members} $leaves {
@@ -390,6 +503,39 @@ for {set round 1} {$round <= $fabric(clock_balance_rounds)} {incr round} {
   puts "cts: round $round delayed $delayed groups, groups now [format %.1f [lindex $arrivals 0 0]] to [format %.1f [lindex $arrivals end 0]] ps"
 }
 
+# size each group's last balancing buffer
+# A buffer a round moves a group by some 17 ps at SS, so the groups end
+# spread over the window. The last buffer in front of each group takes the
+# size that brings the group nearest the window's middle.
+set balance_middle [expr {$balance_target - $fabric(clock_balance_window) / 2.0}]
+set resized 0
+foreach group [clock_groups] {
+  set driver [[[sta::sta_to_db_pin [lindex $group 0]] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match clock_balance* [[$driver getInst] getName]]} {
+    continue
+  }
+  set buffer [get_cells [[$driver getInst] getName]]
+  set best_master [get_property $buffer ref_name]
+  set best_distance [expr {abs([group_arrival $group] - $balance_middle)}]
+  set first_master $best_master
+  foreach master $fabric(balance_size_cells) {
+    replace_cell $buffer $master
+    set distance [expr {abs([group_arrival $group] - $balance_middle)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best_master $master
+    }
+  }
+  replace_cell $buffer $best_master
+  if {$best_master ne $first_master} {
+    incr resized
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set arrivals [balance_arrivals]
+puts "cts: $resized last balancing buffers resized, groups now [format %.1f [lindex $arrivals 0 0]] to [format %.1f [lindex $arrivals end 0]] ps"
+
 # delay the tiles to the boundary registers
 # Each tile's clock pin gets one more buffer in front of it each round,
 # until the tiles' registers reach the middle of the boundary registers.
@@ -408,12 +554,52 @@ while {[tile_target] < ($early + $late) / 2.0 - $fabric(tile_clock_tolerance) &&
   estimate_parasitics -placement
   lassign [boundary_range] early late
 }
+
+# size the last delay in front of the tiles for both corners
+# The tiles' own latency grows more from FF to SS (122.4 to 218.5 ps) than
+# the fabric's tree beyond their clock pins, whose wires scale little, so
+# a delay that centres the tiles at SS left them 13 ps early at FF. The
+# last buffer in front of each tile takes the size that centres them best
+# at both corners, read from each corner's hold checks.
+set last_buffers {}
+foreach pin [get_pins g_tile*/clk] {
+  lappend last_buffers [[[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst] getName]
+}
+lassign [tile_centring] best_worst best_errors
+set best_choice "as built"
+set last_master [get_property [get_cells [lindex $last_buffers 0]] ref_name]
+foreach master $fabric(tile_delay_cells) {
+  foreach name $last_buffers {
+    replace_cell [get_cells $name] $master
+  }
+  estimate_parasitics -placement
+  lassign [tile_centring] worst errors
+  puts "cts: last tile buffer $master, tiles off the boundary middle by $errors ps at ss and ff"
+  if {$worst < $best_worst} {
+    set best_worst $worst
+    set best_errors $errors
+    set best_choice $master
+  }
+}
+set chosen [expr {$best_choice eq "as built" ? $last_master : $best_choice}]
+foreach name $last_buffers {
+  replace_cell [get_cells $name] $chosen
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: last buffer in front of each tile made $chosen, tiles off the boundary middle by [lindex [tile_centring] 1] ps at ss and ff"
+
 lassign [boundary_range] early late
 puts "cts: $balanced groups delayed, $tile_stages buffers in front of each tile, tile registers at [format %.1f [tile_target]] ps, boundary registers [format %.1f $early] to [format %.1f $late] ps after balancing"
 
 # repair setup, then hold with a margin at the fast corner
 repair_design
-repair_timing -setup -skip_pin_swap
+# Setup is repaired without the paths from scan_en. Sign-off holds it by
+# case analysis in both modes, so no path starts there. Left in, they took
+# the repair's margin on the nets to every scan flop and tile.
+set_false_path -from [get_ports scan_en]
+repair_timing -setup -skip_pin_swap -setup_margin $fabric(setup_margin)
+unset_path_exceptions -from [get_ports scan_en]
 write_hold_classes $out/reports/3_cts.hold_before.txt ff $fabric(hold_margin)
 
 # delay the ingress data at the port buffers
@@ -443,7 +629,8 @@ foreach port [get_ports {in_data* in_dest*}] {
 }
 puts "cts: $port_delays ingress port buffers made delay cells"
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $fabric(hold_margin) -max_buffer_percent $fabric(hold_buffer_percent) \
+repair_timing -hold -hold_margin $fabric(hold_margin) -setup_margin $fabric(setup_margin) \
+  -max_buffer_percent $fabric(hold_buffer_percent) \
   {*}[extra_options fabric_hold_repair]
 set_dont_use $hold_cells
 detailed_placement

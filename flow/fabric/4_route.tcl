@@ -73,10 +73,14 @@ foreach net [get_nets *_far_net] {
 }
 puts "route: $opened far nets opened to repair"
 repair_design
-repair_timing -setup -skip_pin_swap
+# Setup is repaired without the paths from scan_en, as after the tree.
+set_false_path -from [get_ports scan_en]
+repair_timing -setup -skip_pin_swap -setup_margin $fabric(setup_margin)
+unset_path_exceptions -from [get_ports scan_en]
 write_hold_classes $out/reports/4_route.hold_before.txt ff $fabric(hold_margin)
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $fabric(hold_margin) -max_buffer_percent $fabric(hold_buffer_percent) \
+repair_timing -hold -hold_margin $fabric(hold_margin) -setup_margin $fabric(setup_margin) \
+  -max_buffer_percent $fabric(hold_buffer_percent) \
   {*}[extra_options fabric_hold_repair]
 set_dont_use $hold_cells
 detailed_placement
@@ -109,8 +113,11 @@ if {$antennas > 0} {
 
 # detailed route
 # Nets left with a violation lose their wires and are routed again, with
-# the others in place.
-set violations [route_in_passes $block $out/reports/4_route.drc.rpt route $fabric(route_passes)]
+# the others in place. Far nets that drop from M7 beside a tile's edge can
+# leave the first pass some 400 shorts on M6 and M7 that its later
+# iterations never clear, so the first pass stops after a few iterations
+# and the next passes route those nets anew.
+set violations [route_in_passes $block $out/reports/4_route.drc.rpt route $fabric(route_passes) $fabric(route_first_iterations)]
 puts "route: $violations routing violations"
 
 # antennas after routing

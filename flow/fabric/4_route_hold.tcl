@@ -30,35 +30,26 @@ source $flow_dir/fabric/route_passes.tcl
 # mend the hold misses on the extracted wires
 # The routed clock tree came up to 12 ps later at some entries than its
 # global routes, and hold repair judges the nets that it leaves alone on
-# estimates. The net of each endpoint under the margin and its allowance,
-# which routing again can take off the nets beside, gets a delay cell in
-# front of all its loads, so that the entries of one bit stay together.
+# estimates. The missing endpoints of each net, which routing again can
+# take off the nets beside, share one delay cell, so that the entries of
+# one bit stay together. The net's other loads stay in front of it: behind
+# the read pointer's net, a cell in front of every load put 95 ps on the
+# path into the broadcast stamp.
 set misses [find_timing_paths -path_delay min -corner ff \
   -slack_max [expr {$fabric(hold_margin) + $fabric(eco_hold_allowance)}] -group_path_count 100000 -endpoint_path_count 1]
-
-# Paths from the input ports take a larger allowance, since flat timing
-# reads them under sign-off.
-set port_misses 0
-foreach end [find_timing_paths -path_delay min -corner ff \
-    -slack_max [expr {$fabric(hold_margin) + $fabric(eco_port_hold_allowance)}] -group_path_count 100000 -endpoint_path_count 1] {
-  set start [get_full_name [[[$end path] start_path] pin]]
-  if {![string match */* $start] && [$end slack] * 1e12 >= $fabric(hold_margin) + $fabric(eco_hold_allowance)} {
-    lappend misses $end
-    incr port_misses
-  }
-}
-puts "route_hold: $port_misses more endpoints behind input ports under their larger allowance"
 puts "route_hold: [llength $misses] endpoints under the hold margin and allowance on the extracted wires"
 if {![llength $misses]} {
   puts "route_hold: nothing to mend, $out/4_route.odb kept"
   exit
 }
-set miss_pins [lmap end $misses {$end pin}]
+set miss_loads [dict create]
+foreach end $misses {
+  set pin [$end pin]
+  dict lappend miss_loads [get_full_name [get_nets -of_objects $pin]] $pin
+}
 edit_begin
 unset_dont_use $hold_cells
-set miss_nets [lsort -unique [lmap pin $miss_pins {get_full_name [get_nets -of_objects $pin]}]]
-foreach name $miss_nets {
-  set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+dict for {name loads} $miss_loads {
   set x 0.0
   set y 0.0
   foreach pin $loads {
@@ -70,7 +61,7 @@ foreach name $miss_nets {
     -location [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]] \
     -buffer_name hold_eco -net_name hold_eco_net
 }
-puts "route_hold: [llength $miss_nets] delay cells on the nets of those endpoints"
+puts "route_hold: [dict size $miss_loads] delay cells in front of those endpoints"
 set_dont_use $hold_cells
 edit_end
 

@@ -26,17 +26,22 @@ proc route_violations {report} {
 # Route in detail, then take the wires off the nets of each violation and
 # route those again, up to the given number of passes. Clock nets keep
 # their wires, which the router mends in place, since a clock net routed
-# anew moved its registers' arrival by up to 12 ps. Returns the violations
-# left.
-proc route_in_passes {block report label passes} {
+# anew moved its registers' arrival by up to 12 ps. The first pass can be
+# cut short after a number of the router's iterations. Returns the
+# violations left.
+proc route_in_passes {block report label passes {first_iterations 0}} {
   global fabric
   for {set pass 1} {$pass <= $passes} {incr pass} {
     file delete $report
+    set limit {}
+    if {$pass == 1 && $first_iterations > 0} {
+      set limit [list -droute_end_iter $first_iterations]
+    }
     detailed_route \
       -bottom_routing_layer [lindex [split $fabric(signal_layers) -] 0] \
       -top_routing_layer [lindex [split $fabric(signal_layers) -] end] \
       -output_drc $report \
-      -verbose 1
+      -verbose 1 {*}$limit
     if {![file exists $report]} {
       set handle [open $report w]
       close $handle

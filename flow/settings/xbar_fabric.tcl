@@ -88,7 +88,9 @@ set fabric(clock_slew_build) 60
 set fabric(gate_root_buffer) BUFx12_ASAP7_75t_SL
 set fabric(clock_offset_buffer) BUFx6f_ASAP7_75t_L
 set fabric(clock_balance_window) 20
-set fabric(clock_balance_rounds) 6
+set fabric(clock_balance_rounds) 12
+set fabric(balance_size_cells) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set fabric(tile_delay_cells) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set fabric(tile_clock_tolerance) 8
 set fabric(tile_clock_stages_max) 6
 # Sign-off's extraction read the routed fabric's hold slack at FF between
@@ -142,15 +144,17 @@ set fabric(eco_route_passes) 4
 # above the margin.
 set fabric(eco_hold_allowance) 5
 
-# Paths from the input ports take this allowance instead. Sign-off read
-# the in_data entries up to 9 ps under the router, and flat timing, whose
-# mean arrival takes in the tiles' registers, 4 ps under sign-off.
-set fabric(eco_port_hold_allowance) 9
 set fabric(eco_hold_cell) HB1xp67_ASAP7_75t_L
 
 # The first route of the fabric gets as many passes. A small change in the
 # clock tree stage once left 232 violations over a tile's edge.
 set fabric(route_passes) 4
+set fabric(route_first_iterations) 8
+
+# Setup repair after the tree and on the global routes keeps this much in
+# hand, in ps, and hold repair leaves it. The skid counts' paths into the
+# broadcast stamp came out of routing 10 to 40 ps under their estimates.
+set fabric(setup_margin) 100
 
 # placement
 set fabric(place_density) 0.55
