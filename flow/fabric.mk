@@ -127,8 +127,13 @@ $(FABRIC_BUILD)/2_groute.odb: $(FABRIC_BUILD)/stamps/2_groute.md5
 # flat timing across the tile boundary
 fabric-flat-timing: $(FABRIC_BUILD)/reports/$(FLAT_STAGE).flat_ss.txt $(FABRIC_BUILD)/reports/$(FLAT_STAGE).flat_ff.txt
 
+# Behind the clock tree the port budgets come from the fabric level's
+# timing with the tile's views at the same corner.
+FLAT_BUDGET = $(if $(filter 2_place,$(FLAT_STAGE)),,$(FABRIC_BUILD)/reports/$(FLAT_STAGE).views_$(1).txt)
+
 $(FABRIC_BUILD)/stamps/$(FLAT_STAGE).flat.md5: FORCE $(FABRIC_BUILD)/$(FLAT_STAGE).odb $(TILE_FLAT_NETLIST) $(TILE_FLAT_SPEF) \
-  $(FABRIC_SDC) flow/common/platform.tcl scripts/timing_common.tcl scripts/flat_timing.tcl
+  $(FABRIC_SDC) flow/common/platform.tcl scripts/timing_common.tcl scripts/flat_timing.tcl \
+  $(call FLAT_BUDGET,ss) $(call FLAT_BUDGET,ff)
 	$(fabric_stamp)
 
 $(FABRIC_BUILD)/reports/$(FLAT_STAGE).flat_%.txt: $(FABRIC_BUILD)/stamps/$(FLAT_STAGE).flat.md5
@@ -136,7 +141,7 @@ $(FABRIC_BUILD)/reports/$(FLAT_STAGE).flat_%.txt: $(FABRIC_BUILD)/stamps/$(FLAT_
 	set -o pipefail; FLAT_CORNER=$* FLAT_OUT=$(FABRIC_BUILD)/reports/$(FLAT_STAGE).flat_$* \
 	  FLAT_FABRIC_NETLIST=$(FABRIC_BUILD)/$(FLAT_STAGE).v FLAT_FABRIC_SPEF=$(FABRIC_BUILD)/$(FLAT_STAGE).spef \
 	  FLAT_TILE_NETLIST=$(TILE_FLAT_NETLIST) FLAT_TILE_SPEF="$(TILE_FLAT_SPEF)" FLAT_SDC=$(FABRIC_SDC) \
-	  FLAT_PROPAGATED=$(if $(filter 2_place,$(FLAT_STAGE)),0,1) \
+	  FLAT_PROPAGATED=$(if $(filter 2_place,$(FLAT_STAGE)),0,1) FLAT_BUDGET_SUMMARY=$(call FLAT_BUDGET,$*) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(FLAT_TIMER) scripts/flat_timing.tcl 2>&1 | tee $(FABRIC_BUILD)/logs/$(FLAT_STAGE).flat_$*.log
 
 # Run one stage script, keep its log and drop its database on a failure,

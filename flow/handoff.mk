@@ -35,9 +35,10 @@ handoff: tile-views fabric-finish
 	@echo "handoff: netlists and constraints of each mode"
 	set -o pipefail; for mode in $(HANDOFF_MODES); do \
 	  $(TILE_ENV) HANDOFF_OUT=$(HANDOFF) HANDOFF_MODE=$$mode HANDOFF_SDC=constraints/xbar_tile_$$mode.sdc \
+	    HANDOFF_SPEF=$(TILE)/5_finish.spef \
 	    $(PNR_RUN) flow/handoff/tile.tcl 2>&1 | tee $(HANDOFF)/logs/tile_$$mode.log | grep '^handoff:' || exit 1; \
 	  $(FABRIC_ENV) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_OUT=$(HANDOFF) HANDOFF_MODE=$$mode \
-	    HANDOFF_SDC=constraints/xbar_fabric_$$mode.sdc \
+	    HANDOFF_SDC=constraints/xbar_fabric_$$mode.sdc HANDOFF_SPEF=$(FABRIC_BUILD)/5_finish.spef \
 	    $(PNR_RUN) flow/handoff/fabric.tcl 2>&1 | tee $(HANDOFF)/logs/fabric_$$mode.log | grep '^handoff:' || exit 1; \
 	done
 

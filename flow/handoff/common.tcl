@@ -13,11 +13,32 @@ proc write_handoff {design filler_cells} {
   # read the mode's constraints as sign-off reads them
   # scan_enable_free stays unset, so that the functional mode holds scan_en
   # at 0 by case analysis. The layout flow left it free.
+  # The level's parasitics are read first, so that the port budgets count
+  # from the register at the mean arrival on the extracted wires. Without
+  # them the fabric's reference came 7 ps after the mean at FF.
+  read_spef $::env(HANDOFF_SPEF)
   set ::clock_tree_built 1
   read_sdc $::env(HANDOFF_SDC)
   set_propagated_clock [all_clocks]
   set sdc $out/${design}_$mode.sdc
   write_sdc -no_timestamp $sdc
+
+  # drop the library from the driving cells
+  # write_sdc names the slow corner's library, which a session at another
+  # corner does not have.
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  set lines {}
+  foreach line [split $text \n] {
+    if {[string match "set_driving_cell *" $line]} {
+      regsub { -library \S+} $line {} line
+    }
+    lappend lines $line
+  }
+  set handle [open $sdc w]
+  puts -nonewline $handle [join $lines \n]
+  close $handle
   puts "handoff: wrote $sdc"
 
   # check the case analysis on scan_en
