@@ -152,9 +152,12 @@ set fabric(route_passes) 4
 set fabric(route_first_iterations) 8
 
 # Setup repair after the tree and on the global routes keeps this much in
-# hand, in ps, and hold repair leaves it. The skid counts' paths into the
-# broadcast stamp came out of routing 10 to 40 ps under their estimates.
-set fabric(setup_margin) 100
+# hand, in ps, and hold repair leaves it. Without it the skid counts' paths
+# into the broadcast stamp, the fabric's longest, came out of routing at
+# +56 to +136 ps (router, trial A2). With 50 they came at +138 to +186 ps,
+# with 257 fewer cells and 180 fewer hold cells than with 100 (trials C4
+# and C2).
+set fabric(setup_margin) 50
 
 # placement
 set fabric(place_density) 0.55
