@@ -54,6 +54,22 @@ proc clock_buffer {name master input_net x y} {
   return $net
 }
 
+# Put a clock offset buffer in front of the given clock pins, at their
+# centre
+proc buffer_pins {load_pins name} {
+  global dbu fabric
+  set x 0.0
+  set y 0.0
+  foreach pin $load_pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  insert_buffer -buffer_cell $fabric(clock_offset_buffer) -load_pins $load_pins \
+    -location [list [expr {$x / [llength $load_pins]}] [expr {$y / [llength $load_pins]}]] \
+    -buffer_name $name -net_name ${name}_net
+}
+
 # clock sinks of the fabric
 set clock_net [[$block findBTerm clk] getNet]
 set sinks {}
@@ -200,10 +216,7 @@ foreach pin $loop_pins {
   }
 }
 dict for {name pin} $credit_clocks {
-  set box [[sta::sta_to_db_pin $pin] getBBox]
-  insert_buffer -buffer_cell $fabric(clock_offset_buffer) -load_pins [list $pin] \
-    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
-    -buffer_name clock_offset -net_name clock_offset_net
+  buffer_pins [list $pin] clock_offset
 }
 
 # Hang each tile's buffer on its row's tap. The tree builder put a leaf
@@ -288,16 +301,7 @@ foreach gate [get_cells *.u_broadcast_gate.u_icg] {
   if {![llength $clock_pins]} {
     error "cts: no occupancy registers found in $ingress"
   }
-  set x 0.0
-  set y 0.0
-  foreach pin $clock_pins {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  }
-  insert_buffer -buffer_cell $fabric(clock_offset_buffer) -load_pins $clock_pins \
-    -location [list [expr {$x / [llength $clock_pins]}] [expr {$y / [llength $clock_pins]}]] \
-    -buffer_name clock_skid_loop -net_name clock_skid_loop_net
+  buffer_pins $clock_pins clock_skid_loop
   dict set skid_loop_clocks $ingress $clock_pins
 }
 puts "cts: [dict size $skid_loop_clocks] skids' occupancy registers hung on their broadcast gate's leaf"
@@ -481,16 +485,7 @@ for {set round 1} {$round <= $fabric(clock_balance_rounds)} {incr round} {
     if {$arrival >= $balance_target - $fabric(clock_balance_window)} {
       break
     }
-    set x 0.0
-    set y 0.0
-    foreach pin $load_pins {
-      set box [[sta::sta_to_db_pin $pin] getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    }
-    insert_buffer -buffer_cell $fabric(clock_offset_buffer) -load_pins $load_pins \
-      -location [list [expr {$x / [llength $load_pins]}] [expr {$y / [llength $load_pins]}]] \
-      -buffer_name clock_balance -net_name clock_balance_net
+    buffer_pins $load_pins clock_balance
     incr delayed
   }
   if {!$delayed} {
@@ -543,11 +538,7 @@ lassign [boundary_range] early late
 set tile_stages 0
 while {[tile_target] < ($early + $late) / 2.0 - $fabric(tile_clock_tolerance) && $tile_stages < $fabric(tile_clock_stages_max)} {
   foreach pin [get_pins g_tile*/clk] {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell $fabric(clock_offset_buffer) -load_pins [list $pin] -location [list $x $y] \
-      -buffer_name clock_tile_delay -net_name clock_tile_delay_net
+    buffer_pins [list $pin] clock_tile_delay
   }
   incr tile_stages
   detailed_placement
