@@ -1,17 +1,27 @@
 Release notes, Octagon-XBAR
 ===========================
 
-Release 1.3 (in preparation)
+Release 1.4 (in preparation)
 ----------------------------
 
-Release 1.3 is not yet released. It makes ``INGRESS_ENABLE`` base function
-of the fabric and rebuilds the fabric's base layout from that RTL. The
-tile's layout stays release 1.1's. The figures below come from working run
-W4 (``runs/base_respin.rst``), whole sign-off runs of both levels
-(``SIGNOFF PASS``, 28 and 29 checks) and the own checks on its layouts. The
-release's closing ``make signoff`` from a clean checkout is still to run.
+Release 1.4 is not yet released. It keeps release 1.3's RTL, testbench and
+tile, and changes the fabric's tree and route stages to take back the
+timing margins that release 1.3 gave up, at their causes
+(``runs/margins_1_4.rst``). Its closing ``make signoff`` from a clean
+checkout is still to run.
 
-What changes
+Release 1.3
+-----------
+
+Release 1.3 makes ``INGRESS_ENABLE`` base function of the fabric and
+rebuilds the fabric's base layout from that RTL. The tile's layout stays
+release 1.1's. Its layouts and figures are those of the closing ``make
+signoff`` at commit ``27ae454``, run from a clean checkout: ``SIGNOFF PASS``
+for ``xbar_tile`` (28 checks) and ``xbar_fabric`` (30), every own check
+passed, and the layouts equal working run W4's byte for byte
+(``runs/release_1_3.rst``).
+
+What changed
 ~~~~~~~~~~~~
 
 * ``rtl/`` and ``tb/`` carry ``INGRESS_ENABLE`` as release 1.2's ECO patches
@@ -19,26 +29,25 @@ What changes
   its hand-made mutants run against ``rtl/`` in CI (``make
   enable-mutants``), and its runs pass on the routed netlists from unknown
   flops, sign-off's three random starts and all ones (``make
-  enable-gatesim``, 25 of 25 on W4).
+  enable-gatesim``, 25 of 25).
 * The fabric's port pins stand inside the die. The clock trees are built
   to 60 ps, and the tiles' clock pins are delayed to the fabric's boundary
   registers: the worst clock-pin slew at SS falls from 74.6 to 59.1 ps over
   both levels, with 1,062 clock buffers against 1,049 and 4.96 mW of clock
-  power against 4.90 mW in release 1.2's base. The corridor mouths carry no rail via stacks,
-  which takes the route stage's global route overflow from 131 tracks to 3,
-  and the route stage routes the repaired netlist globally anew, after
-  which its first detailed pass ends with no violation.
+  power against 4.90 mW in release 1.2's base. The corridor mouths carry no
+  rail via stacks, which takes the route stage's global route overflow from
+  131 tracks to 3, and the route stage routes the repaired netlist globally
+  anew, after which its first detailed pass ends with no violation.
 * Release 1.2's ECO stage and its configuration ``xbar_fabric_eco`` leave
   ``make signoff`` and the hand-off. The ECO's scripts stay for the next
   metal-only change.
 
-Figures on W4 against release 1.2's ECO layout: setup at SS +66.4 ps
-(+86.4), hold at FF +5.7 ps (+8.5), flat timing SS +55.7 and FF hold
-+3.2 ps (+72.8, +7.0), fabric cells 37,353 (38,810) of 5,765.4 um2
-(5,890.1), hold cells 2,960 (3,316), power at TT on the workload 61.45 mW
-(61.58), static IR of the fabric 1.256% (0.746%), IR per instance at 1.25
-times peak 1.971% on the fabric's cells (1.088%), slew at the tiles'
-inputs 306.9 ps (316.8).
+Figures against release 1.2's ECO layout: setup at SS +66.4 ps (+86.4),
+hold at FF +5.7 ps (+8.5), flat timing SS +55.7 and FF hold +3.2 ps
+(+72.8, +7.0), fabric cells 37,353 (38,810) of 5,765.4 um2 (5,890.1), hold
+cells 2,960 (3,316), power at TT on the workload 61.45 mW (61.58), static
+IR of the fabric 1.256% (0.746%), IR per instance at 1.25 times peak 1.971%
+on the fabric's cells (1.088%), slew at the tiles' inputs 306.9 ps (316.8).
 
 Open items
 ~~~~~~~~~~
@@ -47,9 +56,11 @@ Open items
   the fabric keeps 2,960 hold cells and 8,249 repair buffers
   (``signoff/pending``). A copy of each broadcast register for each half of
   the die, tried as the third trunk plan, was not adopted.
-* The broadcast offset at FF is 29.1 ps against its 30 ps limit.
+* The broadcast offset at FF is 29.1 ps against its 30 ps limit, and flat
+  hold at FF is +3.2 ps.
 * Clearing the corridor mouths of rail vias raised the fabric's sign-off IR
-  from 0.746% to 1.256% (limit 2.0%).
+  from 0.746% to 1.256% (limit 2.0%). Both rails now peak in an east
+  corridor mouth, where the rails run 21.6 um between via stacks.
 * The first detailed route pass is clean on this layout, but the far nets
   that cross a corridor on M7 broke it on release 1.1's tree.
 

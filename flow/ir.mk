@@ -53,3 +53,12 @@ ir-maps: $(IR_BUILD)/fabric/done scripts/ir_maps.py
 	  --volts $(call IR_SETTING,supply_volts) --scale $(IR_SCALE) --out-dir $(IR_BUILD)/maps 2>&1 | tee $(IR_BUILD)/logs/maps.log
 	mkdir -p $(IR_RUNS)
 	cp $(IR_BUILD)/maps/*.png $(IR_BUILD)/maps/table.csv $(IR_RUNS)/
+
+# where sign-off's static drop of each fabric rail peaks
+# It reads sign-off's own drop analysis and labels the worst points by the
+# floorplan's regions. Sign-off's verdict stays its own.
+.PHONY: ir-hotspots
+ir-hotspots: $(FABRIC_BUILD)/5_finish.def scripts/ir_hotspots.py
+	@mkdir -p $(IR_BUILD)
+	set -o pipefail; $(PYTHON_EXE) scripts/ir_hotspots.py --signoff-ir $(FABRIC_SIGNOFF)/ir --def $(FABRIC_BUILD)/5_finish.def \
+	  --settings flow/settings/xbar_fabric.tcl --volts $(call IR_SETTING,supply_volts) 2>&1 | tee $(IR_BUILD)/hotspots.txt

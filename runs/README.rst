@@ -78,6 +78,8 @@ respin copies      fabric  global route   +47.0       0         n/a      11,750 
 respin W1          fabric  GDS            +66.4       0         +3.1     n/a/3     0    5,757        base_respin.rst
 respin W4          tile    GDS            +200.6      0         +5.5     0         0    3,977        base_respin.rst
 respin W4          fabric  GDS            +66.4       0         +5.7     n/a/3     0    5,765        base_respin.rst
+closing 1.3        tile    GDS            +200.6      0         +5.5     0         0    3,977        release_1_3.rst
+closing 1.3        fabric  GDS            +66.4       0         +5.7     n/a/3     0    5,765        release_1_3.rst
 =================  ======  =============  ==========  ========  =======  ========  ===  ===========  ========================
 
 Area is the cell area without the tiles for the fabric. WNS marked (est.)

@@ -335,15 +335,10 @@ and final netlist have the sums above; its GDS equals W4's record by record
 without the header dates. Only the closing run from a clean checkout
 stands for the release.
 
-.. image:: base_respin/xbar_fabric_w4.png
-   :width: 320
-
-*W4's routed fabric.*
-
-.. image:: base_respin/congestion_w4.png
-   :width: 320
-
-*W4's congestion map after the route stage's first global route.*
+Release 1.3's closing run rebuilt W4's layout byte for byte
+(``release_1_3.rst``), so W4's routed fabric is the picture
+``xbar_fabric.png`` and its congestion map after the route stage's first
+global route is ``release_1_3/congestion.png``, both drawn by that run.
 
 Before and after, release 1.2's base and ECO layouts from that release's
 closing run and W4 from its whole runs:
