@@ -132,14 +132,14 @@ Worst paths
 Each level's worst functional setup path at SS and hold path at FF, as this
 run's sign-off reports give them (``make worst-paths``):
 
-===========  =====  ======  ==============================================  ==============================================  =========
-level        check  corner  startpoint                                      endpoint                                        slack
-===========  =====  ======  ==============================================  ==============================================  =========
-xbar_tile    setup  SS      ``rst_n``                                       ``u_virtual_time.vtime[6]``                     +200.6 ps
-xbar_tile    hold   FF      ``cin_stamp[127]``                              ``lane[7].u_input_stage.held_stamp[15]``        +5.5 ps
-xbar_fabric  setup  SS      ``g_ingress[2].u_ingress.u_skid.count[0]``      ``g_ingress[2].u_ingress.broadcast_stamp[14]``  +66.4 ps
-xbar_fabric  hold   FF      ``in_data[577]``                                ``g_ingress[3].u_ingress.u_skid.g_entry[0].stored[97]``  +5.7 ps
-===========  =====  ======  ==============================================  ==============================================  =========
+===========  =====  ======  ==========================================  =======================================================  =========
+level        check  corner  startpoint                                  endpoint                                                 slack
+===========  =====  ======  ==========================================  =======================================================  =========
+xbar_tile    setup  SS      ``rst_n``                                   ``u_virtual_time.vtime[6]``                              +200.6 ps
+xbar_tile    hold   FF      ``cin_stamp[127]``                          ``lane[7].u_input_stage.held_stamp[15]``                 +5.5 ps
+xbar_fabric  setup  SS      ``g_ingress[2].u_ingress.u_skid.count[0]``  ``g_ingress[2].u_ingress.broadcast_stamp[14]``           +66.4 ps
+xbar_fabric  hold   FF      ``in_data[577]``                            ``g_ingress[3].u_ingress.u_skid.g_entry[0].stored[97]``  +5.7 ps
+===========  =====  ======  ==========================================  =======================================================  =========
 
 Register names are given without the synthesis suffix. The fabric's
 setup path ends in two hold cells (``hold13578``, ``hold13579``, 49.5 ps at
