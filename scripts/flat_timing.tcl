@@ -34,27 +34,7 @@ if {$::env(FLAT_TILE_SPEF) ne ""} {
 set propagated [expr {[info exists ::env(FLAT_PROPAGATED)] && $::env(FLAT_PROPAGATED)}]
 set sdc $::env(FLAT_SDC)
 if {$propagated} {
-  set budget_pin ""
-  set handle [open $::env(FLAT_BUDGET_SUMMARY)]
-  foreach line [split [read $handle] \n] {
-    regexp {^clock budget_pin (\S+)$} $line -> budget_pin
-  }
-  close $handle
-  if {$budget_pin eq "" || $budget_pin eq "none"} {
-    error "$timing_tag: no budget pin in $::env(FLAT_BUDGET_SUMMARY)"
-  }
-  set handle [open $sdc]
-  set text [read $handle]
-  close $handle
-  set fixed [string map [list {[at_mean_arrival clk]} "\[list -clock clk -reference_pin \[get_pins {$budget_pin}\]\]"] $text]
-  if {$fixed eq $text} {
-    error "$timing_tag: $sdc does not call at_mean_arrival clk"
-  }
-  set sdc $out.budget.sdc
-  set handle [open $sdc w]
-  puts -nonewline $handle $fixed
-  close $handle
-  timing_note "port budgets count from the fabric level's pin $budget_pin"
+  set sdc [fabric_budget_sdc $sdc $::env(FLAT_BUDGET_SUMMARY) $out.budget.sdc]
 }
 read_constraints $sdc $propagated
 

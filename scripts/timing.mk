@@ -30,11 +30,14 @@ $(TIMING_REPORTS)/$(TIMING_STAGE).views_%.txt: $(TIMING_INPUTS) $(TILE_VIEWS)/xb
 	  TIMING_OUT=$(basename $@) $(TIMING_TIMER) scripts/views_timing.tcl 2>&1 | tee $(basename $@).log \
 	  || { rm -f $@; exit 1; }
 
-# The same groups with each tile copy linked from its routed netlist
-$(TIMING_REPORTS)/$(TIMING_STAGE).netlist_%.txt: $(TIMING_INPUTS) $(TIMING_TILE_NETLIST) $(TIMING_TILE_SPEF)
+# The same groups with each tile copy linked from its routed netlist, the
+# port budgets counted from the views run's pin as the flat timing does
+$(TIMING_REPORTS)/$(TIMING_STAGE).netlist_%.txt: $(TIMING_INPUTS) $(TIMING_TILE_NETLIST) $(TIMING_TILE_SPEF) \
+  $(TIMING_REPORTS)/$(TIMING_STAGE).views_%.txt
 	@mkdir -p $(@D)
 	set -o pipefail; $(TIMING_ENV) TIMING_TILES=netlist TIMING_TILE_NETLIST=$(TIMING_TILE_NETLIST) \
-	  TIMING_TILE_SPEF=$(TIMING_TILE_SPEF) TIMING_OUT=$(basename $@) $(TIMING_TIMER) scripts/views_timing.tcl 2>&1 \
+	  TIMING_TILE_SPEF=$(TIMING_TILE_SPEF) TIMING_BUDGET_SUMMARY=$(TIMING_REPORTS)/$(TIMING_STAGE).views_$*.txt \
+	  TIMING_OUT=$(basename $@) $(TIMING_TIMER) scripts/views_timing.tcl 2>&1 \
 	  | tee $(basename $@).log || { rm -f $@; exit 1; }
 
 # Where the flat timing script has run on the same layout, the netlist runs

@@ -36,6 +36,35 @@ proc read_fabric {corner tiles_as tile_file fabric_netlist} {
   }
 }
 
+# Write a copy of the constraints whose port budgets count from the budget
+# pin that the fabric's timing with the tile's views chose, as its summary
+# gives it, and return the copy's path. Linked as netlists, the tiles'
+# registers would enter the mean arrival and move every budget.
+proc fabric_budget_sdc {sdc summary out} {
+  set budget_pin ""
+  set handle [open $summary]
+  foreach line [split [read $handle] \n] {
+    regexp {^clock budget_pin (\S+)$} $line -> budget_pin
+  }
+  close $handle
+  if {$budget_pin eq "" || $budget_pin eq "none"} {
+    error "$::timing_tag: no budget pin in $summary"
+  }
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  set fixed [string map [list {[at_mean_arrival clk]} "\[list -clock clk -reference_pin \[get_pins {$budget_pin}\]\]"] $text]
+  if {$fixed eq $text} {
+    error "$::timing_tag: $sdc does not call at_mean_arrival clk"
+  }
+  set handle [open $out w]
+  puts -nonewline $handle $fixed
+  close $handle
+  timing_note "port budgets count from the fabric level's pin $budget_pin"
+  set ::fabric_budget_pin $budget_pin
+  return $out
+}
+
 # Return the eight tile copies
 proc tile_copies {} {
   set tiles {}

@@ -33,9 +33,15 @@ if {$tiles_as eq "netlist"} {
 
 # constraints
 set propagated [expr {[info exists ::env(TIMING_PROPAGATED)] && $::env(TIMING_PROPAGATED)}]
-read_constraints $::env(TIMING_SDC) $propagated
+set sdc $::env(TIMING_SDC)
+if {$tiles_as eq "netlist" && $propagated} {
+  set sdc [fabric_budget_sdc $sdc $::env(TIMING_BUDGET_SUMMARY) $out.budget.sdc]
+}
+read_constraints $sdc $propagated
 set budget_pin none
-if {[array exists ::clock_arrival::chosen]} {
+if {[info exists ::fabric_budget_pin]} {
+  set budget_pin $::fabric_budget_pin
+} elseif {[array exists ::clock_arrival::chosen]} {
   set budget_pin [lindex [split [lindex [array names ::clock_arrival::chosen] 0] ,] 1]
 }
 set mean_arrival [mean_clock_arrival clk]
