@@ -61,7 +61,15 @@ The hand-off has no abstract or timing model of the fabric itself. Time the
 fabric from its netlist and SPEF with the tile's Liberty, as sign-off does, or
 flat with the tile's netlist and SPEF in each instance. ``make
 fabric-timing-compare`` times it both ways at SS and FF and lists the
-difference for each group of paths.
+difference for each group of paths. Timed flat, the port budgets must still
+count from the fabric level's reference pin, the ``-reference_pin`` of the
+delivered SDC. A mean taken over both levels' registers takes in the
+tiles' registers, which come about 6 ps earlier at FF, and moves every
+budget with it. The project's flat timing takes the fabric level's pin.
+
+``scan_en`` is held constant in both modes and is timed as data in neither.
+Its buffer tree is built for slew and load alone, so change it at least
+one 10 ns shift cycle before the edge that is to see it.
 
 Tile pins and abstract
 ----------------------
@@ -141,16 +149,19 @@ one for each row on the spine's axis, see the same wire and the same cells.
 Only the trunk and the H-tree are placed by script. The tree builder makes
 everything below the taps, the gated branches first, to a clock slew of
 60 ps. Each tile's ``clk`` pin has a ``BUFx6f_ASAP7_75t_L`` hung directly on
-its row's tap and two more in series behind it, and each of the fabric's
-registers on the credit loop has its own buffer.
+its row's tap and more in series behind it, and each of the fabric's
+registers on the credit loop has its own buffer, except each skid's count
+and read pointer, which share a chain from their broadcast gate's leaf.
 
 The fabric's registers on the credit loop, its broadcast registers and the
 skid entries that feed them are balanced against the latest of them: a loop
 register, or a leaf net of broadcast registers or of skid entries, that
-arrives more than 20 ps earlier gets one more buffer, round by round. The
-buffers in front of each tile's ``clk`` pin then put the tiles' registers,
-at the pin plus the tile's own insertion delay, in the middle of the loop
-and broadcast registers. The tile's insertion delay is 218.5 ps at SS in its
+arrives more than 20 ps earlier gets one more buffer, round by round, and
+the last buffer of each group is then sized toward the middle of that
+window. The buffers in front of each tile's ``clk`` pin then put the tiles'
+registers, at the pin plus the tile's own insertion delay, in the middle of
+the loop and broadcast registers, and the last of them is sized for the
+smaller error at the worse of SS and FF. The tile's insertion delay is 218.5 ps at SS in its
 current layout, as the tile's clock report
 ``build/xbar_tile/views/xbar_tile.clocks.txt`` gives it, and the tile's
 Liberty views carry it in their arcs from ``clk``.
@@ -170,7 +181,7 @@ finished layouts and writes
 checks the slew. The report's row ``port_registers_from_mean`` gives the
 spread of the fabric's port registers about their mean arrival. The port
 budgets count from that mean, which lies 447 ps after the ``clk`` pin at SS
-and 279 ps at FF in working run W4 of release 1.3, so your tree must clock
+and 279 ps at FF in release 1.3, so your tree must clock
 the neighbouring registers at that arrival.
 
 Reset
@@ -386,7 +397,7 @@ closing ``make signoff``, and ``signoff/pending`` lists each target that is
 not met yet.
 
 * Detailed routing of the fabric starts with global-route overflow, which the
-  route stage allows up to 200 tracks. Working run W4 of release 1.3 leaves 3
+  route stage allows up to 200 tracks. Release 1.3 leaves 3
   tracks at the route stage's global route, in the spine near the north
   margin, and 21 after its repairs, and its first detailed route pass ends
   with no violation. Its far nets that cross a corridor on M7 still broke
@@ -409,7 +420,7 @@ not met yet.
   unreachable under that protocol (the Specification, section Credit rule).
   If you use the tile with other logic, keep to the credit rule, which the
   testbench asserts at every crosspoint.
-* The fabric carries 2,960 hold cells in working run W4 of release 1.3, set
+* The fabric carries 2,960 hold cells in release 1.3, set
   chiefly by the derates on its clock latency, which ``signoff/pending``
   lists.
 * ``INGRESS_ENABLE`` has no status bit, so software cannot see when a

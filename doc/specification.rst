@@ -890,11 +890,17 @@ everything below the taps, gated branches included, to a clock slew of
 60 ps, which leaves room under the 75 ps that the clock paths allow. The
 fabric's registers on the credit loop, its broadcast registers and the skid
 entries that feed them are then balanced against the latest of them with
-buffers. Each tile's ``clk`` pin is at the middle of its inner short edge,
-and buffers in front of it delay the tile until its registers, at the pin's
+buffers. Each skid's count and read-pointer registers, which launch the
+stamp arithmetic into the broadcast registers, take their clock from their
+broadcast gate's own leaf, so that those paths share the tree down to it.
+Each tile's ``clk`` pin is at the middle of its inner short edge, and
+buffers in front of it delay the tile until its registers, at the pin's
 arrival plus the tile's own insertion delay, lie in the middle of the
-fabric's boundary registers. The registers at both ends of the credit loop
-and of the broadcast are so within 30 ps of each other.
+fabric's boundary registers. The tile's insertion delay grows more from FF
+to SS than the fabric's tree does, so the last of those buffers is sized
+for the smaller error at the worse of the two corners. The registers at
+both ends of the credit loop and of the broadcast are so within 30 ps of
+each other.
 
 Clock gates are ASAP7 ICG cells behind the project's wrapper, with their test
 enable on ``scan_en``.
