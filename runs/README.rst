@@ -80,6 +80,19 @@ respin W4          tile    GDS            +200.6      0         +5.5     0      
 respin W4          fabric  GDS            +66.4       0         +5.7     n/a/3     0    5,765        base_respin.rst
 closing 1.3        tile    GDS            +200.6      0         +5.5     0         0    3,977        release_1_3.rst
 closing 1.3        fabric  GDS            +66.4       0         +5.7     n/a/3     0    5,765        release_1_3.rst
+margins A1         fabric  route pass 1   n/a         n/a       n/a      n/a/19    390  n/a          margins_1_4.rst
+margins A2         fabric  GDS            +55.7 (r)   0         n/a      n/a/19    0    n/a          margins_1_4.rst
+margins C1         fabric  GDS            +100.6 (r)  0         n/a      n/a/9     0    5,887        margins_1_4.rst
+margins C2, W5     fabric  GDS            +161.8 (r)  0         n/a      n/a/11    0    5,910        margins_1_4.rst
+margins C3         fabric  route pass 1   n/a         n/a       n/a      n/a/10    n/a  n/a          margins_1_4.rst
+margins C4         fabric  GDS            +138.4 (r)  0         n/a      n/a/20    0    5,893        margins_1_4.rst
+margins C5         fabric  GDS            +83.4 (r)   0         n/a      n/a/10    0    5,722        margins_1_4.rst
+margins D1         fabric  global route   n/a         n/a       n/a      n/a/44    n/a  n/a          margins_1_4.rst
+margins D3         fabric  global route   n/a         n/a       n/a      n/a/59    n/a  n/a          margins_1_4.rst
+margins D4         fabric  global route   n/a         n/a       n/a      n/a/109   n/a  n/a          margins_1_4.rst
+margins D5         fabric  global route   n/a         n/a       n/a      n/a/33    n/a  n/a          margins_1_4.rst
+margins D6         fabric  GDS            n/a         n/a       n/a      n/a/40    0    n/a          margins_1_4.rst
+margins W6         fabric  GDS            +149.2      0         +7.3     n/a/20    0    5,893        margins_1_4.rst
 =================  ======  =============  ==========  ========  =======  ========  ===  ===========  ========================
 
 Area is the cell area without the tiles for the fabric. WNS marked (est.)
@@ -92,4 +105,7 @@ route stage's global route, whose slack and hold they give, and the study's
 route row is release 1.1's first detailed route pass run again. The respin
 trials N1 to N7 stop there too; their DRC column is one detailed route
 pass on that global route where it was run, and N7's and the copies'
-overflow is the route stage's alone (2,012 and 13,271 at the trial route).
+overflow is the route stage's alone (2,012 and 13,271 at the trial route). The margins trials' WNS marked (r) is the router's worst
+count-to-stamp path on the routed layout, since its own worst paths start
+at ``scan_en``, which no sign-off mode times; A1's and C3's DRC column is
+their first pass when it was stopped, C3's at about 5,750.
