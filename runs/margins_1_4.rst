@@ -36,7 +36,7 @@ C2     C1 without the paths from ``scan_en`` in setup repair, the hold repair
        keeping the setup margin, and the delay cells after routing in front
        of the missing ends alone
 C3     C2, with the router's setup repair changing only the failing paths'
-       cells; C3b also kept 15% of M7 free at global route
+       cells, and C3b also kept 15% of M7 free at global route
 C4     C2 with a margin of 50 ps (the flow of W6)
 C5     C2 with no margin after the tree and 50 ps on the global routes
 D1     A2, with the VSS rail stacks of the middle M5 strap kept in each
@@ -116,7 +116,8 @@ The changes:
 * Setup repair after the tree and on the global routes keeps 50 ps in hand,
   without the paths from ``scan_en``, which sign-off holds constant in both
   modes. With those paths in and a margin of 100 ps, the repair after the
-  tree found 3,722 ends to work on (C1); without them and at 50 ps, 3 (W6).
+  tree found 3,722 ends to work on (C1), and without them and at 50 ps, 3
+  (W6).
   With the margin the router sizes every cell, and the
   count-to-stamp paths came out of routing at +138 to +186 ps (C4) against
   +56 to +136 ps without it (A2). Changing only the failing paths' cells
@@ -252,7 +253,7 @@ The tree stage delayed 298 groups in 9 rounds, resized 80 last balancing
 buffers and put two buffers in front of each tile, the last a BUFx3, with
 the tiles -2.4 ps off the boundary registers' middle at SS and +7.1 ps at
 FF on its estimates. The route stage's global route overflowed by 20
-tracks (M2 9, M4 9, M6 2), in the north margin of the spine; its first
+tracks (M2 9, M4 9, M6 2), in the north margin of the spine. Its first
 detailed pass, cut at 8 iterations, left 6 violations on 12 nets, and the
 second none. 249 delay cells went in front of missing ends after routing.
 
@@ -268,7 +269,7 @@ whole run gave::
    fail setup_slack_ns: 0.14917, recorded as 0.066422 (within 0.025)
 
 Every other check passed, ``levels`` included. The record check compares
-with release 1.3's recorded figures, which a new layout must leave; the
+with release 1.3's recorded figures, which a new layout must leave, and the
 release run is to write the new ones with ``--record``. The tile's layout
 is release 1.3's, whose closing run signed it off.
 
@@ -326,7 +327,7 @@ second pass                                 none            none
 router and kit DRC                          0 and 0         0 and 0
 ==========================================  ==============  ==============
 
-The worst clock-pin slew is a tile's own leaf buffer in both; the fabric's
+The worst clock-pin slew is a tile's own leaf buffer in both, and the fabric's
 own pins stay under their 60 ps in both. W6's worst setup path at SS runs
 from ``g_ingress[5].u_ingress.u_skid.count[1]`` to that ingress's
 ``broadcast_stamp[15]``, and its worst hold path at FF from ``in_data[221]``
@@ -363,7 +364,7 @@ Misses and weaknesses
   3,202 with the stamp paths down to +83 ps (C5).
 * The route stage's global route overflow rose from 3 to 20 tracks, in the
   north margin of the spine, where the ingress ports enter. Its cause was
-  not traced; detailed routing cleared it.
+  not traced, and detailed routing cleared it.
 * Fabric IR is unchanged from release 1.3. Keeping the cells out of the
   corridor mouths met the IR target in D6 (0.973% in sign-off's drop
   analysis alone) but overflowed 40 tracks; keeping the middle strap's VSS
