@@ -23,7 +23,9 @@ PICTURE ?= openroad -no_splash -gui
 # Flat timing runs in OpenSTA, because the router cannot read a tile's
 # parasitics under an instance path whose name holds brackets and a dot.
 FLAT_TIMER ?= sta -no_splash -exit
+FABRIC_RULES := $(FABRIC_BUILD)/extraction.rules
 FABRIC_ENV := FABRIC_BUILD=$(FABRIC_BUILD) FABRIC_NETLIST=$(FABRIC_NETLIST) FABRIC_SDC=$(FABRIC_SDC) \
+  FABRIC_EXTRACTION_RULES=$(FABRIC_RULES) \
   TILE_LEF=$(TILE_LEF) TILE_LIB_SS="$(TILE_LIB_SS)" TILE_CROSSINGS=$(TILE_CROSSINGS) \
   TILE_CLOCKS=$(TILE_CLOCKS)
 
@@ -163,10 +165,17 @@ $(FABRIC_BUILD)/stamps/3_cts.md5: FORCE $(FABRIC_BUILD)/2_place.odb $(TILE_LIB_S
 $(FABRIC_BUILD)/3_cts.odb: $(FABRIC_BUILD)/stamps/3_cts.md5
 	$(call fabric_checked_stage,flow/fabric/3_cts.tcl,3_cts)
 
+# extraction rules of the fabric
+# The kit's rules with each metal's capacitance scaled to sign-off's
+$(FABRIC_RULES): $(PLATFORM_DIR)/rcx_patterns.rules flow/fabric/extraction_rules.py flow/settings/xbar_fabric.tcl
+	@mkdir -p $(@D)
+	python3 flow/fabric/extraction_rules.py --rules $(PLATFORM_DIR)/rcx_patterns.rules --out $@ \
+	  --scale $$(sed -n 's/^set fabric(extraction_scale) {\(.*\)}$$/\1/p' flow/settings/xbar_fabric.tcl)
+
 # routing
 fabric-route: $(FABRIC_BUILD)/4_route.odb
 
-$(FABRIC_BUILD)/stamps/4_route.md5: FORCE $(FABRIC_BUILD)/3_cts.odb $(FABRIC_COMMON) flow/fabric/4_route.tcl flow/fabric/congestion_map.tcl \
+$(FABRIC_BUILD)/stamps/4_route.md5: FORCE $(FABRIC_BUILD)/3_cts.odb $(FABRIC_RULES) $(FABRIC_COMMON) flow/fabric/4_route.tcl flow/fabric/congestion_map.tcl \
   flow/fabric/groute_layers.tcl flow/fabric/4_route_eco.tcl flow/fabric/4_route_hold.tcl flow/fabric/hold_classes.tcl \
   flow/fabric/route_passes.tcl $(PNR_HOOKS)
 	$(fabric_stamp)
@@ -189,7 +198,7 @@ FABRIC_PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_
 FABRIC_PLATFORM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 fabric-finish: $(FABRIC_BUILD)/5_finish.odb $(FABRIC_BUILD)/xbar_fabric.gds $(FABRIC_BUILD)/xbar_fabric.png
 
-$(FABRIC_BUILD)/stamps/5_finish.md5: FORCE $(FABRIC_BUILD)/4_route.odb $(FABRIC_COMMON) flow/fabric/5_finish.tcl
+$(FABRIC_BUILD)/stamps/5_finish.md5: FORCE $(FABRIC_BUILD)/4_route.odb $(FABRIC_RULES) $(FABRIC_COMMON) flow/fabric/5_finish.tcl
 	$(fabric_stamp)
 
 $(FABRIC_BUILD)/5_finish.odb: $(FABRIC_BUILD)/stamps/5_finish.md5

@@ -58,7 +58,7 @@ $(ECO_BUILD)/patch.tcl: $(ECO_PATCH_NETLIST) $(wildcard $(ECO_CHANGE)/connection
 	  --difference $(ECO)/difference.json --out $@
 
 # the change on the routed layout before fill
-$(ECO_BUILD)/stamps/4_route.md5: FORCE $(ECO_BASE)/4_route.odb $(ECO_BASE)/4_route.spef $(ECO_BUILD)/patch.tcl \
+$(ECO_BUILD)/stamps/4_route.md5: FORCE $(ECO_BASE)/4_route.odb $(ECO_BASE)/4_route.spef $(FABRIC_RULES) $(ECO_BUILD)/patch.tcl \
   $(FABRIC_COMMON) flow/fabric/eco.tcl flow/fabric/route_passes.tcl $(PNR_HOOKS)
 	$(fabric_stamp)
 
@@ -71,7 +71,7 @@ $(ECO_BUILD)/4_route.odb: $(ECO_BUILD)/stamps/4_route.md5
 fabric-eco-route: $(ECO_BUILD)/4_route.odb
 
 # fill, extraction, GDS and picture, as the release's own finishing step
-$(ECO_BUILD)/stamps/5_finish.md5: FORCE $(ECO_BUILD)/4_route.odb $(FABRIC_COMMON) flow/fabric/5_finish.tcl
+$(ECO_BUILD)/stamps/5_finish.md5: FORCE $(ECO_BUILD)/4_route.odb $(FABRIC_RULES) $(FABRIC_COMMON) flow/fabric/5_finish.tcl
 	$(fabric_stamp)
 
 $(ECO_BUILD)/5_finish.odb: $(ECO_BUILD)/stamps/5_finish.md5

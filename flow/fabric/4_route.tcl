@@ -135,7 +135,7 @@ if {$antennas > 0} {
 }
 
 # parasitics and timing
-extract_parasitics -ext_model_file $extraction_rules
+extract_parasitics -ext_model_file $::env(FABRIC_EXTRACTION_RULES)
 write_spef $out/4_route.spef
 read_spef $out/4_route.spef
 write_stage_reports $out/reports/4_route

@@ -76,7 +76,7 @@ set antennas [check_antennas -report_file $out/reports/4_route_eco.antenna.txt]
 puts "route_eco: $antennas antenna violations"
 
 # parasitics and timing
-extract_parasitics -ext_model_file $extraction_rules
+extract_parasitics -ext_model_file $::env(FABRIC_EXTRACTION_RULES)
 write_spef $out/4_route.spef
 read_spef $out/4_route.spef
 write_stage_reports $out/reports/4_route

@@ -34,52 +34,57 @@ source $flow_dir/fabric/route_passes.tcl
 # take off the nets beside, share one delay cell, so that the entries of
 # one bit stay together. The net's other loads stay in front of it: behind
 # the read pointer's net, a cell in front of every load put 95 ps on the
-# path into the broadcast stamp.
-set misses [find_timing_paths -path_delay min -corner ff \
-  -slack_max [expr {$fabric(hold_margin) + $fabric(eco_hold_allowance)}] -group_path_count 100000 -endpoint_path_count 1]
-puts "route_hold: [llength $misses] endpoints under the hold margin and allowance on the extracted wires"
-if {![llength $misses]} {
+# path into the broadcast stamp. A miss larger than one cell's delay gets
+# another cell in the next round, on the wires extracted again.
+for {set round 1} {$round <= $fabric(eco_hold_rounds)} {incr round} {
+  set misses [find_timing_paths -path_delay min -corner ff \
+    -slack_max [expr {$fabric(hold_margin) + $fabric(eco_hold_allowance)}] -group_path_count 100000 -endpoint_path_count 1]
+  puts "route_hold: round $round, [llength $misses] endpoints under the hold margin and allowance on the extracted wires"
+  if {![llength $misses]} {
+    break
+  }
+  set miss_loads [dict create]
+  foreach end $misses {
+    set pin [$end pin]
+    dict lappend miss_loads [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  edit_begin
+  unset_dont_use $hold_cells
+  dict for {name loads} $miss_loads {
+    set x 0.0
+    set y 0.0
+    foreach pin $loads {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr {$x + [$box xMin] / double($dbu)}]
+      set y [expr {$y + [$box yMin] / double($dbu)}]
+    }
+    insert_buffer -buffer_cell $fabric(eco_hold_cell) -load_pins $loads \
+      -location [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]] \
+      -buffer_name hold_eco -net_name hold_eco_net
+  }
+  puts "route_hold: round $round, [dict size $miss_loads] delay cells in front of those endpoints"
+  set_dont_use $hold_cells
+  edit_end
+
+  # route the changed nets
+  set violations [route_in_passes $block $out/reports/4_route_hold.drc.rpt route_hold $fabric(eco_route_passes)]
+  if {$violations > 0} {
+    error "route_hold: the delay cells of round $round did not route"
+  }
+
+  # parasitics and timing
+  extract_parasitics -ext_model_file $::env(FABRIC_EXTRACTION_RULES)
+  write_spef $out/4_route.spef
+  read_spef $out/4_route.spef
+  foreach corner {ss ff} {
+    puts "route_hold: round $round, $corner setup WNS [format %.1f [worst_slack -corner $corner -max]] ps, TNS [format %.1f [total_negative_slack -corner $corner -max]] ps, hold WNS [format %.1f [worst_slack -corner $corner -min]] ps"
+  }
+}
+if {![info exists violations]} {
   puts "route_hold: nothing to mend, $out/4_route.odb kept"
   exit
 }
-set miss_loads [dict create]
-foreach end $misses {
-  set pin [$end pin]
-  dict lappend miss_loads [get_full_name [get_nets -of_objects $pin]] $pin
-}
-edit_begin
-unset_dont_use $hold_cells
-dict for {name loads} $miss_loads {
-  set x 0.0
-  set y 0.0
-  foreach pin $loads {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    set x [expr {$x + [$box xMin] / double($dbu)}]
-    set y [expr {$y + [$box yMin] / double($dbu)}]
-  }
-  insert_buffer -buffer_cell $fabric(eco_hold_cell) -load_pins $loads \
-    -location [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]] \
-    -buffer_name hold_eco -net_name hold_eco_net
-}
-puts "route_hold: [dict size $miss_loads] delay cells in front of those endpoints"
-set_dont_use $hold_cells
-edit_end
-
-# route the changed nets
-set violations [route_in_passes $block $out/reports/4_route_hold.drc.rpt route_hold $fabric(eco_route_passes)]
-if {$violations > 0} {
-  puts "route_hold: the delay cells did not route, $out/4_route.odb kept as it was"
-  exit
-}
-
-# parasitics and timing
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $out/4_route.spef
-read_spef $out/4_route.spef
 write_stage_reports $out/reports/4_route
-foreach corner {ss ff} {
-  puts "route_hold: $corner setup WNS [format %.1f [worst_slack -corner $corner -max]] ps, TNS [format %.1f [total_negative_slack -corner $corner -max]] ps, hold WNS [format %.1f [worst_slack -corner $corner -min]] ps"
-}
 
 # outputs
 write_db $out/4_route.odb

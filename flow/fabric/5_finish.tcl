@@ -27,7 +27,7 @@ check_placement -verbose
 global_connect
 
 # parasitics and timing
-extract_parasitics -ext_model_file $extraction_rules
+extract_parasitics -ext_model_file $::env(FABRIC_EXTRACTION_RULES)
 write_spef $out/5_finish.spef
 read_spef $out/5_finish.spef
 write_stage_reports $out/reports/5_finish

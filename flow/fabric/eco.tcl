@@ -376,7 +376,7 @@ if {$violations > 0} {
 # changed register input under the margin and its allowance at either
 # corner gets a delay cell in front of it, as the hold stage after routing
 # does.
-extract_parasitics -ext_model_file $extraction_rules
+extract_parasitics -ext_model_file $::env(FABRIC_EXTRACTION_RULES)
 write_spef $out/4_route.spef
 read_spef $out/4_route.spef
 set endpoints {}
@@ -440,7 +440,7 @@ set removed [dict size $places]
 puts "eco: $moved cells moved, $removed removed"
 
 # parasitics and timing
-extract_parasitics -ext_model_file $extraction_rules
+extract_parasitics -ext_model_file $::env(FABRIC_EXTRACTION_RULES)
 write_spef $out/4_route.spef
 read_spef $out/4_route.spef
 write_stage_reports $out/reports/4_route

@@ -97,6 +97,14 @@ set fabric(tile_clock_stages_max) 6
 # 6.7 ps below and 6.9 ps above the router's, per endpoint, on 11,475
 # endpoints under 60 ps (1% below -4.1 ps). The margin covers the worst.
 set fabric(hold_margin) 7
+
+# The kit's extraction rules give the fabric's M2 to M5 wires 4 to 14% more
+# capacitance than sign-off's extraction, fitted over 41,458 nets of a
+# routed fabric, so the router read hold up to 8.2 ps better than sign-off.
+# The fabric's extraction scales each metal's capacitance by these factors.
+# M7 stays above its fit (0.976), because sign-off lumps a long M7 wire's
+# resistance and its far end arrives later than the router's estimate.
+set fabric(extraction_scale) {M2 0.857 M3 0.933 M4 0.943 M5 0.960 M6 0.995 M7 1.08}
 set fabric(port_delay_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set fabric(port_delay_allowance) 10
 set fabric(hold_buffer_percent) 60
@@ -145,6 +153,7 @@ set fabric(eco_route_passes) 4
 set fabric(eco_hold_allowance) 5
 
 set fabric(eco_hold_cell) HB1xp67_ASAP7_75t_L
+set fabric(eco_hold_rounds) 3
 
 # The first route of the fabric gets as many passes. A small change in the
 # clock tree stage once left 232 violations over a tile's edge.
