@@ -35,7 +35,11 @@ source $flow_dir/fabric/route_passes.tcl
 # one bit stay together. The net's other loads stay in front of it: behind
 # the read pointer's net, a cell in front of every load put 95 ps on the
 # path into the broadcast stamp. A miss larger than one cell's delay gets
-# another cell in the next round, on the wires extracted again.
+# another cell in the next round, on the wires extracted again. Paths from
+# scan_en are left out: sign-off holds it constant in both modes, and one
+# delay cell in front of a branch of its tree took 60 scan enables to
+# 448 ps of slew against the 320 ps limit.
+set_false_path -hold -from [get_ports scan_en]
 for {set round 1} {$round <= $fabric(eco_hold_rounds)} {incr round} {
   set misses [find_timing_paths -path_delay min -corner ff \
     -slack_max [expr {$fabric(hold_margin) + $fabric(eco_hold_allowance)}] -group_path_count 100000 -endpoint_path_count 1]
@@ -80,11 +84,18 @@ for {set round 1} {$round <= $fabric(eco_hold_rounds)} {incr round} {
     puts "route_hold: round $round, $corner setup WNS [format %.1f [worst_slack -corner $corner -max]] ps, TNS [format %.1f [total_negative_slack -corner $corner -max]] ps, hold WNS [format %.1f [worst_slack -corner $corner -min]] ps"
   }
 }
+unset_path_exceptions -hold -from [get_ports scan_en]
 if {![info exists violations]} {
   puts "route_hold: nothing to mend, $out/4_route.odb kept"
   exit
 }
 write_stage_reports $out/reports/4_route
+
+# stop on a slew that the delay cells broke
+set slew_misses [sta::max_slew_violation_count]
+if {$slew_misses > 0} {
+  error "route_hold: $slew_misses pins over their slew limit after the delay cells"
+}
 
 # outputs
 write_db $out/4_route.odb
