@@ -67,9 +67,15 @@ delivered SDC. A mean taken over both levels' registers takes in the
 tiles' registers, which come about 6 ps earlier at FF, and moves every
 budget with it. The project's flat timing takes the fabric level's pin.
 
-``scan_en`` is held constant in both modes and is timed as data in neither.
-Its buffer tree is built for slew and load alone, so change it at least
-one 10 ns shift cycle before the edge that is to see it.
+``scan_en`` is held constant in both modes and is timed as data in neither
+of sign-off's modes. Its buffer tree is built for slew and load alone, so
+change it at least one 10 ns shift cycle before the edge that is to see it.
+``make tile-scan-enable-timing`` and ``make fabric-scan-enable-timing`` time
+it at SS from the port, with the shift SDC's 4,000 ps input delay, to every
+scan flop's and clock gate's SE pin and to each tile's ``scan_en``. On
+working run W7 of release 1.4 it reaches the last pin 257 ps after the port
+in the tile and 728 ps in the fabric, and the worst slack against the 10 ns
+period is +5,586 ps in the tile and +5,081 ps in the fabric.
 
 Tile pins and abstract
 ----------------------

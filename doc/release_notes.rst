@@ -10,6 +10,25 @@ timing margins that release 1.3 gave up, at their causes
 (``runs/margins_1_4.rst``). Its closing ``make signoff`` from a clean
 checkout is still to run.
 
+Working run W7 (``6763477``) signs off the tile and passes every check of
+the fabric's sign-off but ``record``, and meets the route stage's overflow
+(2 tracks), the router's hold within its margin of sign-off's (5.18 ps
+against 7) and the timing of ``scan_en`` against the shift clock on both
+levels. These stay open before the closing run:
+
+* Two own checks fail on W7: the broadcast offset at FF (31.8 ps against
+  30) and the clock-tree slew check, which stops on an unloaded leaf
+  buffer that the tree stage leaves behind.
+* Setup at SS in sign-off is +92.6 ps against the +100 ps aimed at, on
+  ``haddr[7]`` to ``u_registers.read_vtime``, because the flow reads the
+  port budgets' reference before any parasitics.
+* The hold cells rose to 6,099 against release 1.3's 2,960.
+* The IR target (1.0% in sign-off, 1.5% per instance on the fabric's
+  cells, with at most 3 tracks of overflow) is missed, and the grid stays
+  release 1.3's. The best of three attempts, M3 feed straps across the
+  corridor mouths, read 0.812% and 1.372% but overflowed 6 tracks, and its
+  DRC and LVS were not run. W7 reads 1.190% and 2.070%.
+
 Release 1.3
 -----------
 

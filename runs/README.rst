@@ -93,6 +93,22 @@ margins D4         fabric  global route   n/a         n/a       n/a      n/a/109
 margins D5         fabric  global route   n/a         n/a       n/a      n/a/33    n/a  n/a          margins_1_4.rst
 margins D6         fabric  GDS            n/a         n/a       n/a      n/a/40    0    n/a          margins_1_4.rst
 margins W6         fabric  GDS            +149.2      0         +7.3     n/a/20    0    5,893        margins_1_4.rst
+margins T1         fabric  global route   n/a         n/a       n/a      n/a/11    n/a  n/a          margins_1_4.rst
+margins T2         fabric  global route   n/a         n/a       n/a      n/a/14    n/a  n/a          margins_1_4.rst
+margins T3         fabric  global route   n/a         n/a       n/a      n/a/54    n/a  n/a          margins_1_4.rst
+margins T4         fabric  global route   n/a         n/a       n/a      n/a/74    n/a  n/a          margins_1_4.rst
+margins T5         fabric  global route   n/a         n/a       n/a      n/a/64    n/a  n/a          margins_1_4.rst
+margins T6         fabric  global route   n/a         n/a       n/a      n/a/82    n/a  n/a          margins_1_4.rst
+margins T7         fabric  global route   n/a         n/a       n/a      n/a/8     n/a  n/a          margins_1_4.rst
+margins T8         fabric  GDS            n/a         n/a       n/a      n/a/2     0    n/a          margins_1_4.rst
+margins T9         fabric  cts            n/a         n/a       n/a      n/a       n/a  n/a          margins_1_4.rst
+margins T10        fabric  GDS            +91.4 (r)   0         +12.0    n/a/2     0    n/a          margins_1_4.rst
+margins G1         fabric  GDS            +120.0 (r)  0         +10.5    n/a/6     276  5,707        margins_1_4.rst
+margins T11        fabric  route pass 1   n/a         n/a       n/a      n/a/7     364  n/a          margins_1_4.rst
+margins T12        fabric  route pass 1   n/a         n/a       n/a      n/a/5     n/a  n/a          margins_1_4.rst
+margins W7 first   fabric  GDS            +92.6       0         +8.8     n/a/2     0    6,119        margins_1_4.rst
+margins W7         tile    GDS            +200.6      0         +5.5     0         0    3,977        margins_1_4.rst
+margins W7         fabric  GDS            +92.6       0         +8.8     n/a/2     0    6,119        margins_1_4.rst
 =================  ======  =============  ==========  ========  =======  ========  ===  ===========  ========================
 
 Area is the cell area without the tiles for the fabric. WNS marked (est.)
@@ -108,4 +124,9 @@ pass on that global route where it was run, and N7's and the copies'
 overflow is the route stage's alone (2,012 and 13,271 at the trial route). The margins trials' WNS marked (r) is the router's worst
 count-to-stamp path on the routed layout, since its own worst paths start
 at ``scan_en``, which no sign-off mode times; A1's and C3's DRC column is
-their first pass when it was stopped, C3's at about 5,750.
+their first pass when it was stopped, C3's at about 5,750. Trials T1 to
+T7 stop after the route stage's global route. T10's and G1's WNS (r) is
+the router's worst with ``scan_en`` held at 0, T10's read with the
+parasitics before the constraints, as sign-off reads them. The DRC column
+of G1 and T11 is their first pass after 8 iterations, and T12 was stopped
+in its first pass with about 7,000 violations.

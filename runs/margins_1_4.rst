@@ -16,7 +16,10 @@ layout where the table gives them. Trials D1 to D5 ran at 2 threads, which
 gave another placement, and D6 at 4. Figures marked "router" are the
 router's own timing on the routed, extracted layout. Working run W6 then
 took the flow at commit ``ad96c9e`` from the floorplan to GDS at 6 threads
-and through sign-off.
+and through sign-off. Trials T1 to T12 and G1 then worked on W6's north
+margin overflow, the router's hold against sign-off's, the hold cells and
+the grid, and working run W7 took the flow at ``6763477`` through ``make
+THREADS=8 signoff`` from a clean clone.
 
 Trials
 ------
@@ -335,53 +338,477 @@ to ``g_ingress[1].u_ingress.u_skid.g_entry[1].stored[61]``. The 81 more
 clock buffers are the occupancy registers' chains, and the 1,056 more
 repair buffers and 51 more hold cells come with the setup repair's sizing.
 
+North margin overflow
+---------------------
+
+W6's route stage's global route overflowed by 20 tracks, on 20 gcell edges
+(M2 9, M4 9, M6 2), each one track over, all in the spine's north margin
+(y 322 to 345 um). The same global route repeated on W6's tree-stage
+database in a session of its own gave the same 20, and on release 1.3's
+closing run the same 3. The edges lie on a few columns:
+
+==============  ========================  ================================
+x (um)          W6 edges                  release 1.3 edges
+==============  ========================  ================================
+116.3           M2 2, M4 2                none
+127.1 to 128.8  M2 6, M4 3, M6 2          M4 1
+163.6 to 164.2  M4 1                      M4 1
+172.1           M2 1, M4 2                M4 1
+==============  ========================  ================================
+
+In each margin the 645 corridor nets of a side are buffered in a block at
+the spine's edge (x 117 to 128 um on the west, 173 to 182 um on the east,
+85 buffers a column at 30% density), and they leave the spine through that
+block. Column 116.3 is the west spine edge, and columns 127 to 129 and
+172 are the inner ends of the two blocks, where the nets turn from their
+drivers in the spine to their buffers. Of the 275 nets on W6's overflowing
+edges, 56 are corridor and far nets, 114 logic, 88 repair and 13 port nets.
+The placement filled the rest of each block with logic up to the placement
+density.
+
+The demand did not grow there. Over the north margin of the spine (x 113 to
+190 um, y above 318 um) the two runs use nearly the same tracks:
+
+=================================  ================  ================
+north margin of the spine          release 1.3       W6
+=================================  ================  ================
+M2 usage of capacity               82,637 / 96,390   82,649 / 96,390
+M4 usage of capacity               67,401 / 77,490   67,420 / 77,490
+M6 usage of capacity               51,667 / 58,050   51,820 / 58,050
+gcells full on M2, M4, M6          1,185, 1,549,     1,356, 1,637,
+                                   2,181             2,366
+cells (hold, repair, balancing)    6,545 (1,134,     6,699 (1,235,
+                                   774, 38)          818, 48)
+=================================  ================  ================
+
+With 86 to 89% of the horizontal tracks in use, a change of 2% in the
+demand moves the edges that the router leaves one track over, and the
+count is not monotonic in the demand. Removing the margin's 1,235 hold
+cells from W6's database before the same global route, which lengthens
+their nets, gave 41 tracks, and removing its 818 repair buffers 89. The
+rise from 3 to 20 is of that kind. The cause is the logic among the
+corridor buffers: it takes the tracks of the only columns through which
+every corridor net must pass.
+
+Trials from W6's flow at 3 threads, each taken to the route stage's global
+route (overflow in tracks, all of the die):
+
+=====  =================================================================  ========
+trial  change                                                             overflow
+=====  =================================================================  ========
+T1     margins 1.08 um higher, their corridors' budgets held              11
+T2     margins 2.16 um higher, budgets held                               14
+T3     logic kept out of 3 um beyond each margin block's inner end        54
+T4     as T3 with 5 um                                                    74
+T5     placement density 0.45 in place of 0.55                            64
+T6     placement density 0.40                                             82
+T7     logic kept out of each margin block                                8
+T8     logic kept out of each margin block and 3 um beyond it             2
+=====  =================================================================  ========
+
+The placement filled the added rows of T1 and T2 at the same density. In
+T3 to T6 the logic moved into the blocks and the spine edge overflowed
+(45 to 63 edges at x 116.3 um). Keeping the blocks themselves free of logic
+(T7, T8) cleared both columns. T8 is adopted: soft placement blockages over
+each margin's corridor buffer block and 3 um beyond its inner end
+(``margin_junction_width``). T8's route stage reported::
+
+   route: overflow by layer M2 0 M3 0 M4 1 M5 0 M6 1 M7 0
+   route: pass 1, 0 routing violations on 0 nets
+
+The two remaining edges lie at x 134.5 um (M6, north margin) and outside
+the margin. ``congestion_w6.png`` in ``margins_1_4/`` is W6's map and
+``release_1_3/congestion.png`` release 1.3's; W7's is beside W6's.
+
+Router hold against sign-off's
+------------------------------
+
+Both timers' hold at FF on W6 was compared endpoint by endpoint in OpenSTA
+with the router's SPEF and with sign-off's FF SPEF, and the two paths of
+each of the ten largest losses were split into launch clock, data and
+capture clock (ps; a negative part is a loss in sign-off):
+
+=====================================================  ======  ========  =====  ======  =====  =======
+endpoint                                               router  sign-off  loss   launch  data   capture
+=====================================================  ======  ========  =====  ======  =====  =======
+``g_ingress[1]`` skid entry 1, ``stored[161]``         36.91   28.74     -8.17  +4.33   -6.47  -6.03
+``g_ingress[1]`` skid entry 0, ``stored[161]``         36.31   28.20     -8.12  +4.33   -6.47  -5.98
+``g_ingress[1]`` ``broadcast_stamp[13]``               48.03   41.40     -6.63  +3.12   -1.27  -8.91
+``g_ingress[1]`` ``broadcast_stamp[15]``               50.97   44.55     -6.41  +3.05   -0.99  -8.91
+``g_ingress[1]`` ``broadcast_stamp[12]``               40.28   33.89     -6.39  +3.12   -1.04  -8.91
+``g_ingress[3]`` ``broadcast_stamp[14]``               54.69   48.54     -6.15  +3.37   -2.01  -7.93
+``g_ingress[3]`` skid entry 1, ``stored[164]``         42.01   36.09     -5.92  +4.33   -3.66  -6.58
+``g_ingress[3]`` skid entry 1, ``stored[166]``         41.92   36.08     -5.85  +4.33   -3.60  -6.58
+``g_ingress[3]`` skid entry 0, ``stored[164]``         41.79   36.31     -5.48  +4.33   -3.66  -6.19
+``g_ingress[3]`` skid entry 0, ``stored[166]``         41.67   36.26     -5.41  +4.33   -3.60  -6.19
+=====================================================  ======  ========  =====  ======  =====  =======
+
+Two kinds of net carry the loss:
+
+* Data on M2 to M5. The worst path's long wire (``net1335``, 75.5 um of
+  M3) has 9.11 fF in the router and 7.83 fF in sign-off, with the same
+  resistance (2,695 against 2,707 ohm), and its stage is 4.4 ps faster in
+  sign-off.
+* Clock on long M7 wires. The trunks (``clock_trunk_middle_net``, 84 um of
+  M7) have equal capacitance within 2% and resistance within 1%, but
+  sign-off writes a long straight wire as one resistor with most of its
+  capacitance at the far end, and the router as a chain of short pieces.
+  From the two SPEFs the trunk's Elmore delay is 13.3 ps in sign-off and
+  11.0 ps in the router, so capture clocks that climb the trunks arrive up
+  to 4 ps later a wire in sign-off.
+
+A least-squares fit of each net's capacitance and resistance on its routed
+length per layer, over 41,458 nets, gives sign-off's values over the
+router's as:
+
+==============  =====  =====  =====  =====  =====  =====
+ratio           M2     M3     M4     M5     M6     M7
+==============  =====  =====  =====  =====  =====  =====
+resistance      1.000  1.000  1.001  1.000  1.001  1.001
+capacitance     0.857  0.933  0.943  0.960  0.995  0.976
+==============  =====  =====  =====  =====  =====  =====
+
+Via resistance agrees (17.16, 11.7 and 8.1 ohm a cut in the router, 17.2,
+11.8 and 8.2 in sign-off). Sign-off's SS, TT and FF SPEF files are the same
+file, and the router writes one SPEF for both corners. ``set_layer_rc``
+changes the router's estimates but not its extraction, which follows the
+rules file alone.
+
+The fabric's extraction now reads a copy of the kit's rules that the build
+writes with each metal's capacitance scaled by the fitted ratio
+(``extraction_scale``), and M7 at 1.08 in place of its fit of 0.976, to
+stand in for the trunks' lumped resistance. The factor for M7 was chosen on
+W6's own comparison: 0.976 left a worst loss of 6.19 ps, 1.05 4.57 ps, 1.08
+3.96 ps and 1.12 4.98 ps. W6 re-extracted with the adopted rules gives::
+
+   sign-off minus router, ps  min -3.96, 1% -2.11, median -0.17, 99% 3.34, max 6.91
+
+Among W6's endpoints with less than 10, 15 and 20 ps of router slack, the
+largest loss was 2.09, 4.31 and 4.69 ps with the kit's rules, so the losses
+of over 7 ps sat at 36 ps of slack, on paths whose long M3 wire also gives
+them that slack. Hold repair puts exactly such buffers in front of long
+wires, so the check keeps its reach over every endpoint under 60 ps.
+
+Raising the hold margin to 9 ps instead would have covered W6's loss, at an
+estimated 5 more cells on W6 (five input-port endpoints between 7 and 9 ps
+after routing). It was not adopted, because it leaves the router's
+capacitance as it is.
+
+The lower capacitance made the routed hold misses larger than one delay
+cell (down to -10.5 ps at FF in trial T10), so the delay cells after
+routing now go in up to three rounds, each on the wires extracted again.
+T10 (T8 with the scaled rules, at 4 threads) took 342, 24 and 5 cells in
+its three rounds and ended at +10.8 ps of router hold at FF.
+
+Scan enable against the shift clock
+-----------------------------------
+
+No mode of sign-off times ``scan_en`` as data, since both hold it by case
+analysis. ``make tile-scan-enable-timing`` and ``make
+fabric-scan-enable-timing`` read each level's finished netlist and the
+router's SPEF at SS with the shift SDC, take the case analysis off
+``scan_en``, and time setup from the port, with the shift SDC's input delay
+of 4,000 ps, to the SE pin of every scan flop and clock gate and, in the
+fabric, to each tile's ``scan_en`` pin through the tile's SS view. A check
+fails on a late pin, on a pin that no path reaches, and on a report that it
+cannot read back.
+
+Taking the case analysis out of sign-off's own shift mode was weighed and
+not done. It would also time the functional data through every scan mux at
+the shift SDC's zero minimum input delays, which moves the shift mode's hold
+onto the functional paths' thin FF margins, and the fabric's shift budgets
+count from a reference pin that moves by 15 ps at FF with the case analysis
+taken off. An own check with its own reason stays apart from sign-off's
+modes.
+
+On W6 at a 10 ns period:
+
+======  =====================================  ===========  ===================
+level   enable pins (flops, gates, tiles)      worst slack  latest arrival
+======  =====================================  ===========  ===================
+tile    7,491 (7,449, 42, 0), all reached      +5,586 ps    4,483 ps, 257 ps
+                                                            from the port
+fabric  6,191 (6,030, 153, 8), all reached     +4,871 ps    5,251 ps, 795 ps
+                                                            from the port
+======  =====================================  ===========  ===================
+
+The fabric's worst slack is a tile pin, whose view asks 160 ps of setup. With
+``SCAN_ENABLE_PERIOD_PS=300`` both fail::
+
+   scan_enable: worst slack -4113.7 ps at lane[4].u_crosspoint.tail[0].u_entry_gate.u_icg/SE
+   scan_enable: FAIL, 7491 late and 0 not reached of 7491 pins
+   scan_enable: worst slack -4829.0 ps at g_tile[5].u_tile/scan_en
+   scan_enable: FAIL, 6191 late and 0 not reached of 6191 pins
+
+Hold cells
+----------
+
+The attempt at the setup repair's sizing (T9) gave the sizing back before
+hold repair: power recovery with the 50 ps setup margin, and without ``scan_en``'s
+paths, on T8's tree stage. The router took the whole recovery back
+("it saved no area, or it cost slack") and the tree stage's hold cells
+stayed at 2,439. It was not adopted. The hold-cell count also moves by
+about 200 between trials that differ only in placement (2,237 in T7 and
+2,440 in T8 at the tree stage, against W6's 2,430), which is as large as the
+target's gap.
+
+
+Fabric IR, third attempt
+------------------------
+
+Routed in W6, each corridor mouth carries 420 to 460 nets across it
+horizontally (110 to 150 on M2, 165 to 205 on M4, 115 to 125 on M6), while
+from the tile edge to about 8 um into the column the vertical layers are
+almost unused (0 to 5 um of M3 and 5 to 15 um of M5 a 0.57 um bin). A full
+rail stack's M4 pad takes a track that the corridor needs. The third attempt
+(G1) therefore feeds the rails from below M4. In each of the six corridor
+mouths, and for each net, the M5 strap nearest the middle of the mouth's
+via-free window gets a 0.09 um M3 strap across the corridor, an M2 to M3
+via on every rail of the net there, and the rest of the stack up to M5 on
+every second rail. The longest rail run without a feed falls from 21.6 to
+10.8 um. The margins' windows keep release 1.3's grid.
+
+On W6's tree-stage database, one global route each:
+
+===================================================  ========
+grid                                                 overflow
+===================================================  ========
+release 1.3's                                        13
+G1, stacks on every second rail                      17
+G1 with stacks on every fourth rail                  17
+G1 with the strap at 0.162 um, M3's next width       110
+G1 with two straps a net in each mouth               47
+===================================================  ========
+
+The global route's count varied by about 10 tracks with the thread count,
+so these compare within one run only. G1 was then built from W6's
+synthesis through the whole fabric flow at 4 threads, and only its drop was
+analysed by sign-off (``signoff run --only ir``, no sign-off):
+
+===========================================  ===============  ==============
+figure                                       release 1.3      G1
+===========================================  ===============  ==============
+sign-off drop, VSS                           8.795 mV,        5.685 mV,
+                                             1.256%           0.812%
+sign-off drop, VDD                           5.349 mV,        4.560 mV,
+                                             0.764%           0.651%
+per instance, fabric cells, 1.25 x peak      1.971%           1.372%
+route stage's global route overflow          3 (W6: 20)       6
+first detailed pass                          0 (W6: 6)        about 8,100
+                                                              M7 shorts,
+                                                              276 after 8
+                                                              iterations
+===========================================  ===============  ==============
+
+VSS now peaks at (103.8, 245.7) um beside the west mouth of tiles 0 and 1,
+4.2 um from the nearest stack, and VDD at (202.3, 100.2) um beside the east
+mouth of tiles 6 and 7. One of G1's 6 tracks lies in a feed column (x 191.0,
+y 250.8 um) and five in the spine's north margin, where the margin trials
+above place W6's 20. G1's first pass met M7 shorts between far nets over
+the tiles' rows, the kind that C3 met, on a placement that differs from
+W6's. The second pass ended with none.
+
+G1 meets the IR targets in that trial but missed the overflow target of
+3 tracks, and its DRC and LVS were not run, so W7 keeps release 1.3's grid.
+
+Setup at SS on the register port
+--------------------------------
+
+W7's first run, and W7, read setup at SS in sign-off at +92.6 ps, under
+the +100 ps of item a, on one path: ``haddr[7]`` to
+``u_registers.read_vtime``. The next worst is a broadcast stamp at
++121.8 ps. The router read the same path at +130.7 ps on the same layout.
+The difference is the port budgets' reference. The constraints count each
+input's delay from the register at the mean clock arrival, chosen when they
+are read, and every stage of the flow reads them before any parasitics:
+
+==========================================  ==========================  ==================
+session on W7's layout                      reference register          clock at SS
+==========================================  ==========================  ==================
+router, constraints before parasitics       ``g_ingress[4]`` stamp      457.0 ps
+                                            ``finish[0]``
+router, parasitics before constraints       ``g_ingress[6]`` skid       496.3 ps
+                                            ``stored[0]``
+sign-off                                    ``g_ingress[3]`` skid       498.3 ps
+                                            ``stored[16]``
+==========================================  ==========================  ==================
+
+Read after the parasitics, the router gives the path +91.4 ps, as sign-off
+does. Every input's budget in the flow therefore sits 39 ps early at SS,
+which hides that much setup and shows as much hold to repair. This path
+carries four cells from the tree stage's hold repair (``hold13806``, an
+HB2xp67, and ``hold17414`` to ``hold17416``, three BUFx4, 111.9 ps at SS)
+and keeps +35 ps of hold at FF in the router.
+
+Trial T12 read the constraints again on the finished tree and its
+estimated wires before the tree stage's repairs, after the first estimate
+on the global routes, and after the parasitics in the later stages. Its
+tree stage put in 2,367 hold cells against 2,440, but its route stage's
+global route overflowed by 5 tracks (at x 134.5 um in the north margin,
+x 185.8 um beside the middle channel and x 193.2 um in an east mouth), and
+its first detailed pass met about 7,000 M7 shorts, the kind that C3 met.
+It was stopped in that pass and not adopted.
+
+Working run W7
+--------------
+
+W7 is ``make THREADS=8 signoff`` from a new clone, with the locked limits
+beside it and an empty build folder, as the release will run it. Its first
+run, at ``c08c4e3`` (17:55 to 19:21 UTC through the fabric's sign-off),
+failed the fabric's ``electrical`` check::
+
+   fail slew/func/SS: 60 pins over; worst g_ingress[5].u_ingress.broadcast_data[101]$_DFF_P_/SE 0.4476 ns (at most 0.32)
+
+The delay cells after routing, now in rounds, had put an HB1xp67 in front
+of whole branches of ``scan_en``'s tree, whose hold the router times from
+the port at 0 ps; one of them drove 21 scan enables. Commit ``6763477``
+leaves ``scan_en``'s paths out of that search and stops the stage when any
+pin breaks its slew limit (60 on the first run's database). That run was
+stopped in its own checks.
+
+W7 then ran at ``6763477`` from 19:00 UTC:
+
+* ``SIGNOFF PASS xbar_tile``: 28 passed. The tile's layout is release 1.3's
+  byte for byte (finish DEF and netlist).
+* ``SIGNOFF FAIL xbar_fabric (not signed off): 29 passed; failed: record``,
+  against release 1.3's recorded figures::
+
+     fail cell_area_um2: 6118.7, recorded as 5765.4 (within 115)
+     fail power_mw: 63.354, recorded as 61.449 (within 1.23)
+     fail setup_slack_ns: 0.092609, recorded as 0.066422 (within 0.025)
+
+* Own checks passed: the tile's floorplan check, the four-state reset
+  check, the scan shift of both levels, the hold extraction
+  check (worst loss 5.18 ps against 7 ps), flat timing, the timing
+  comparison, the cell classes, both IR maps, the SLVT share (5.40%),
+  ``enable-gatesim`` and the scan enable timing of both levels.
+* Two own checks failed. ``fabric-clock-skew``: the broadcast offset at FF
+  is 31.8 ps against its limit of 30 (fabric broadcast registers 306.8 to
+  330.0 ps, a tile's 298.2 to 305.5 ps). ``clock-slew-final`` could not
+  run: a leaf buffer of tap 0's tree (``clkbuf_leaf_14_clock_tap_0_net``)
+  drives nothing, so its net has no parasitics, and the check stops on it.
+  The tree stage leaves that buffer behind when it moves a skid's occupancy
+  registers to their broadcast gate's leaf: it removes the register's old
+  driver only when that is an offset buffer, and here a leaf of the tree
+  served those registers alone.
+
+W7 therefore does not pass every own check, and its figures were not
+written with ``--record``. ``runs/signoff.csv`` keeps release 1.3's.
+
+The margins' buffer blocks changed more than the route. Trial T8, W6's flow
+with them alone, already gave what W7 shows at the tree stage and after
+it: 546 balancing groups delayed against 298, three buffers in front of
+each tile against two, the tiles' registers at 496.9 ps against 479.5 ps
+at SS, and a route stage whose repair on the global routes met the skid
+entries' ``in_data`` paths at -34.6 ps of hold at FF and put in 1,397 and
+then 1,545 hold cells. These were not traced further in this run.
+
+Before and after, rows as in ``release_1_3.rst``:
+
+==========================================  ==============  ==============  ==============
+figure                                      release 1.3     W6              W7
+==========================================  ==============  ==============  ==============
+fabric cells, without taps and fill         37,353          38,546          40,814
+hold cells                                  2,960           3,011           6,099
+repair buffers                              8,249           9,305           8,175
+corridor, far and relay buffers             7,104           7,104           7,104
+port buffers, inputs and outputs            2,713           2,718           2,717
+clock buffers (tree, offset, H-tree)        1,062           1,143           1,456
+broadcast registers                         1,408           1,408           1,408
+cell area (um2)                             5,765.4         5,892.9         6,118.7
+die area (um2)                              104,136.2       104,136.2       104,136.2
+power at TT, workload (mW)                  61.45           61.84           63.35
+  of which the clock network                4.96            5.09            5.92
+setup at SS (ps)                            +66.4           +149.2          +92.6
+hold at FF (ps)                             +5.7            +7.3            +8.8
+flat timing, SS setup and FF hold (ps)      +55.7, +3.2     +139.4, +7.0    +91.5, +7.0
+credit loop, flat at SS (ps)                +289.9          +310.3          +288.4
+clock offsets at SS: loop, broadcast (ps)   25.3, 27.5      23.8, 22.7      23.6, 25.1
+clock offsets at FF: loop, broadcast (ps)   17.1, 29.1      13.4, 22.4      15.2, 31.8
+H-tree taps, SS and FF (ps)                 5.2, 3.2        3.8, 2.2        4.9, 3.8
+worst clock-pin slew at SS (ps)             59.1            59.1            not measured
+slew at the tiles' inputs (ps)              306.9           302.3           309.0
+static IR, fabric (sign-off)                1.256%          1.260%          1.190%
+IR per instance, fabric cells, 1.25 x peak  1.971%          1.990%          2.070%
+IR per instance, tiles, 1.25 x peak         0.444%          0.443%          0.449%
+router's hold against sign-off's, worst     6.02 ps         8.17 ps         5.18 ps
+  loss (own check)
+``scan_en`` at SS against 10 ns, tile and   not measured    +5,586,         +5,586,
+  fabric worst slack (ps)                                   +4,871          +5,081
+route stage's global route overflow         3               20              2
+first detailed route pass (violations)      0               6 on 12 nets    0
+second pass                                 none            none            not needed
+router and kit DRC                          0 and 0         0 and 0         0 and 0
+==========================================  ==============  ==============  ==============
+
+W7's two overflow edges lie at (139.7, 170.4) um, in the spine at the
+middle channel, and at (134.5, 335.7) um in the north margin, each one
+track over (``congestion_w7.png``, and ``xbar_fabric_w7.png`` for the
+layout). W7's worst setup path at SS
+is ``haddr[7]`` to ``u_registers.read_vtime`` (section above) and its
+worst hold path at FF runs from ``g_ingress[6]``'s skid entry
+``stored[22]`` to its ``broadcast_data[22]``. The first
+pass of W7 met no violation, so no cause is named for it.
+
 Targets
 -------
 
-======================================================  ==================  =========
-target                                                  W6                  met
-======================================================  ==================  =========
-a. setup at SS in sign-off at least +100 ps             +149.2 ps           yes
-a. flat setup at least +90 ps                           +139.4 ps           yes
-a. worst clock-pin slew at SS at most 65 ps             59.1 ps             yes
-b. loop and broadcast offsets at most 25 ps, SS and FF  23.8, 22.7; 13.4,   yes
-                                                        22.4 ps
-b. H-tree taps within 10 ps                             3.8, 2.2 ps         yes
-c. flat hold at FF at least +5 ps                       +7.0 ps             yes
-c. no more hold cells than release 1.3's 2,960          3,011               no
-d. sign-off IR at most 1.0%, per instance at most       1.260%, 1.990%;     no
-   1.5%, with overflow at most 3 tracks                 20 tracks
-e. first-pass violations reported, each with its cause  every run above     yes
-======================================================  ==================  =========
+======================================================  ==================  ==================  =========
+target                                                  W6                  W7                  met in W7
+======================================================  ==================  ==================  =========
+a. setup at SS in sign-off at least +100 ps             +149.2 ps           +92.6 ps            no
+a. flat setup at least +90 ps                           +139.4 ps           +91.5 ps            yes
+a. worst clock-pin slew at SS at most 65 ps             59.1 ps             not measured        no
+b. loop and broadcast offsets at most 25 ps, SS and FF  23.8, 22.7; 13.4,   23.6, 25.1; 15.2,   no
+                                                        22.4 ps             31.8 ps
+b. H-tree taps within 10 ps                             3.8, 2.2 ps         4.9, 3.8 ps         yes
+c. flat hold at FF at least +5 ps                       +7.0 ps             +7.0 ps             yes
+c. no more hold cells than release 1.3's 2,960          3,011               6,099               no
+d. sign-off IR at most 1.0%, per instance at most       1.260%, 1.990%;     1.190%, 2.070%;     no
+   1.5%, with overflow at most 3 tracks                 20 tracks           2 tracks
+e. first-pass violations reported, each with its cause  every run above     every run above     yes
+route stage's global route overflow at most 3 tracks    20                  2                   yes
+router's hold within the hold margin of sign-off's      8.17 ps loss        5.18 ps loss        yes
+``scan_en`` timed against the shift clock, both levels  not timed           +5,586, +5,081 ps   yes
+======================================================  ==================  ==================  =========
 
 Misses and weaknesses
 ---------------------
 
-* Hold cells: 3,011 against 2,960. The 9 ps allowance on input-port paths
-  is gone and the cells after routing fell from 354 to 249, but the setup
-  repair's sizing left 223 more at the tree stage. A margin of 100 ps gave
-  3,191 (C2), and no margin after the tree with 50 ps on the global routes
-  3,202 with the stamp paths down to +83 ps (C5).
-* The route stage's global route overflow rose from 3 to 20 tracks, in the
-  north margin of the spine, where the ingress ports enter. Its cause was
-  not traced, and detailed routing cleared it.
-* Fabric IR is unchanged from release 1.3. Keeping the cells out of the
-  corridor mouths met the IR target in D6 (0.973% in sign-off's drop
-  analysis alone) but overflowed 40 tracks; keeping the middle strap's VSS
-  stacks overflowed 44. A third attempt is still to make.
-* C3's first route pass met about 5,750 M7 shorts over the tiles that the
-  15% of M7 kept free did not remove. The cause was not found, and nothing
-  shows that the flow of W6 cannot meet them on another placement.
-* ``scan_en``'s tree is no longer repaired for setup. No mode times it as
-  data, and the integration notes ask for a shift cycle before a capture
-  edge; no test covers that timing.
-* W6 ran at 6 threads; the release run will run at 8. C4 at 4 threads and
-  W6 at 6 have the same finish DEF byte for byte, as have C2 and working
-  run W5 (the flow of C2 at ``1bc6cb7``, stopped 15 minutes into its
-  sign-off when C4 showed what the smaller margin gave), but no run of this
-  flow at 8 threads was made.
-* W6's own check of the router's hold against sign-off's fails: a loss of
-  8.17 ps against the 7 ps margin, on endpoints with 28 ps of hold or more.
-* W6's whole sign-off passes every check but ``record``, which must fail on
-  a new layout until the release run records it. Its first run also failed
-  ``levels``, because the tile's run was not in its build.
+* W7 fails two own checks: the broadcast offset at FF (31.8 ps against 30)
+  and the clock-tree slew check, which stops on a leaf buffer that drives
+  nothing. Both come from the tree stage on the placement with the margins'
+  buffer blocks kept free. The unloaded leaf has a named cause (section
+  Working run W7); the offset's was not traced.
+* Setup at SS in sign-off is +92.6 ps against the +100 ps of item a, on
+  one register-port path. The cause is named (the flow reads the port
+  budgets' reference before any parasitics, 39 ps early at SS), and the
+  trial of its fix (T12) overflowed 5 tracks and met an M7 short storm in
+  its first pass, so it was not adopted.
+* W7 has 6,099 hold cells, twice W6's, and 226 um2 more cell area and
+  1.5 mW more power. The route stage's repair on the global routes met the
+  skid entries' ``in_data`` paths at -34.6 ps of hold at FF, on a tree that
+  delays 546 balancing groups and puts three buffers in front of each tile.
+  T8 showed this before W7 did, but T8 was judged on overflow and its first
+  pass alone.
+* Release 1.4's hold-cell target is missed. The attempt at the setup
+  repair's sizing (T9) was taken back by the router.
+* The IR target is missed with release 1.3's grid. The best of the three
+  attempts is G1 (0.812% in sign-off's drop analysis alone, 1.372% per
+  instance on the fabric's cells), which overflowed 6 tracks on W6's flow
+  and 7 with the margins' blocks (T11), met 7,976 violations at the start
+  of its first pass and 364 after it, and had no DRC or LVS run.
+* The extraction's M7 factor (1.08) was chosen on W6's own comparison of
+  the router's hold with sign-off's; W7 is the first layout where it was
+  not chosen, with a worst loss of 5.18 ps.
+* The first detailed pass met an M7 short storm in C3, G1, T11 and T12,
+  between far nets over the tiles' rows; its cause was not found.
+* No run of ``signoff run --record`` was made for W7, since W7 does not
+  pass every own check.
+* In a scratch OpenSTA session on W6 with the router's parasitics, the
+  committed shift SDC read the fabric's hold at FF at -2.0 ps on two
+  endpoints, where sign-off's own run read +7.3 ps. The cause was not
+  found.
+* W7 ran at 8 threads. Its finish DEF equals that of trial T10 after the
+  same fix, built at 4 threads to the tree stage and 6 after it, and its
+  tree stage equals T8's, built at 3, byte for byte.
