@@ -684,7 +684,9 @@ W7 then ran at ``6763477`` from 19:00 UTC:
   ``enable-gatesim`` and the scan enable timing of both levels.
 * Two own checks failed. ``fabric-clock-skew``: the broadcast offset at FF
   is 31.8 ps against its limit of 30 (fabric broadcast registers 306.8 to
-  330.0 ps, a tile's 298.2 to 305.5 ps). ``clock-slew-final`` could not
+  330.0 ps, a tile's 298.2 to 305.5 ps). The broadcast registers spread
+  over 23.2 ps at FF and 30.3 ps at SS, against 11.2 and 19.0 ps in W6,
+  where the tree stage's estimate had put them within 22.2 ps at SS. ``clock-slew-final`` could not
   run: a leaf buffer of tap 0's tree (``clkbuf_leaf_14_clock_tap_0_net``)
   drives nothing, so its net has no parasitics, and the check stops on it.
   The tree stage leaves that buffer behind when it moves a skid's occupancy
