@@ -54,6 +54,26 @@ proc clock_buffer {name master input_net x y} {
   return $net
 }
 
+# Remove the buffers that a move of clock pins left without a load, from
+# the given net up the tree, and stop at a net that still has loads or at a
+# tap.
+proc remove_unloaded_buffers {net} {
+  global tap_nets
+  while {$net ne "NULL" && [lsearch -exact $tap_nets $net] < 0 && [llength [$net getITerms]] == 1} {
+    set driver [lindex [$net getITerms] 0]
+    set buffer [$driver getInst]
+    set input [$buffer findITerm A]
+    if {![$driver isOutputSignal] || $input eq "NULL"} {
+      break
+    }
+    set input_net [$input getNet]
+    puts "cts: removed [$buffer getName], which was left without a load"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
 # Put a clock offset buffer in front of the given clock pins, at their
 # centre
 proc buffer_pins {load_pins name} {
@@ -247,15 +267,7 @@ foreach inst $tiles {
   set tile_net [clock_buffer clock_offset_tile_$tile_index $offset_master [lindex $tap_nets $best] [expr {$x + $step}] $y]
   $iterm connect $tile_net
   incr tile_index
-  while {$leaf_net ne "NULL" && $leaf_net ne [lindex $tap_nets $best] && [llength [$leaf_net getITerms]] == 1} {
-    set driver [lindex [$leaf_net getITerms] 0]
-    set leaf_buffer [$driver getInst]
-    set input_net [[$leaf_buffer findITerm A] getNet]
-    puts "cts: removed [$leaf_buffer getName], which drove only a tile"
-    odb::dbInst_destroy $leaf_buffer
-    odb::dbNet_destroy $leaf_net
-    set leaf_net $input_net
-  }
+  remove_unloaded_buffers $leaf_net
 }
 puts "cts: delayed [dict size $credit_clocks] credit-loop registers and $tile_index tiles' clock pins"
 detailed_placement
@@ -283,17 +295,8 @@ foreach gate [get_cells *.u_broadcast_gate.u_icg] {
     set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
     set iterm [sta::sta_to_db_pin $clock_pin]
     set offset_net [$iterm getNet]
-    set offset_buffer [[lindex [$offset_net getITerms] 0] getInst]
-    foreach driver [$offset_net getITerms] {
-      if {[$driver isOutputSignal]} {
-        set offset_buffer [$driver getInst]
-      }
-    }
     $iterm disconnect
-    if {[llength [$offset_net getITerms]] == 1 && [string match clock_offset* [$offset_buffer getName]]} {
-      odb::dbInst_destroy $offset_buffer
-      odb::dbNet_destroy $offset_net
-    }
+    remove_unloaded_buffers $offset_net
     $iterm connect $leaf_net
     dict unset credit_clocks [get_full_name $clock_pin]
     lappend clock_pins $clock_pin

@@ -27,12 +27,15 @@ proc route_violations {report} {
 # route those again, up to the given number of passes. Clock nets keep
 # their wires, which the router mends in place, since a clock net routed
 # anew moved its registers' arrival by up to 12 ps. The first pass can be
-# cut short after a number of the router's iterations. Returns the
-# violations left.
+# cut short after a number of the router's iterations. Each pass keeps its
+# own violation report beside the others, and the last is copied to the
+# given report. Returns the violations left.
 proc route_in_passes {block report label passes {first_iterations 0}} {
   global fabric
+  file delete {*}[glob -nocomplain [file rootname $report].pass*[file extension $report]]
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    file delete $report
+    set pass_report [file rootname $report].pass$pass[file extension $report]
+    file delete $pass_report
     set limit {}
     if {$pass == 1 && $first_iterations > 0} {
       set limit [list -droute_end_iter $first_iterations]
@@ -40,13 +43,14 @@ proc route_in_passes {block report label passes {first_iterations 0}} {
     detailed_route \
       -bottom_routing_layer [lindex [split $fabric(signal_layers) -] 0] \
       -top_routing_layer [lindex [split $fabric(signal_layers) -] end] \
-      -output_drc $report \
+      -output_drc $pass_report \
       -verbose 1 {*}$limit
-    if {![file exists $report]} {
-      set handle [open $report w]
+    if {![file exists $pass_report]} {
+      set handle [open $pass_report w]
       close $handle
     }
-    lassign [route_violations $report] violations violating_nets
+    file copy -force $pass_report $report
+    lassign [route_violations $pass_report] violations violating_nets
     puts "$label: pass $pass, $violations routing violations on [llength $violating_nets] nets"
     if {$violations == 0 || $pass == $passes} {
       break
