@@ -19,3 +19,11 @@ proc fabric_router_setup {} {
 # needed 1.6 ns in all, so the fabric's hold repair keeps nothing in hand
 # beyond the margin.
 set ::extra_options(fabric_hold_repair) {-hold_missed_only}
+
+# laypnr routes the given nets ahead of the others, and they give way last
+proc route_first_options {nets} {
+  if {[llength $nets] == 0} {
+    return {}
+  }
+  return [list -first_nets $nets]
+}
