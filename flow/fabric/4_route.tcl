@@ -117,7 +117,15 @@ if {$antennas > 0} {
 # leave the first pass some 400 shorts on M6 and M7 that its later
 # iterations never clear, so the first pass stops after a few iterations
 # and the next passes route those nets anew.
-set violations [route_in_passes $block $out/reports/4_route.drc.rpt route $fabric(route_passes) $fabric(route_first_iterations)]
+# Over a tile M7 is the only layer and cannot jog, so two far nets that the
+# router puts on one M7 track there stay shorted over the tile's whole
+# height, which its iterations do not mend. Each such pair (54 on trial
+# T12) joined a net running north and one running south. The southward
+# nets are therefore routed first, so that the northward ones find their
+# tracks taken.
+set first_nets [southward_nets $block]
+puts "route: [llength $first_nets] southward nets routed first"
+set violations [route_in_passes $block $out/reports/4_route.drc.rpt route $fabric(route_passes) $fabric(route_first_iterations) $first_nets]
 puts "route: $violations routing violations"
 
 # antennas after routing

@@ -27,10 +27,11 @@ proc route_violations {report} {
 # route those again, up to the given number of passes. Clock nets keep
 # their wires, which the router mends in place, since a clock net routed
 # anew moved its registers' arrival by up to 12 ps. The first pass can be
-# cut short after a number of the router's iterations. Each pass keeps its
+# cut short after a number of the router's iterations. Nets in the given
+# list are routed ahead of the others in every pass. Each pass keeps its
 # own violation report beside the others, and the last is copied to the
 # given report. Returns the violations left.
-proc route_in_passes {block report label passes {first_iterations 0}} {
+proc route_in_passes {block report label passes {first_iterations 0} {first_nets {}}} {
   global fabric
   file delete {*}[glob -nocomplain [file rootname $report].pass*[file extension $report]]
   for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -44,7 +45,7 @@ proc route_in_passes {block report label passes {first_iterations 0}} {
       -bottom_routing_layer [lindex [split $fabric(signal_layers) -] 0] \
       -top_routing_layer [lindex [split $fabric(signal_layers) -] end] \
       -output_drc $pass_report \
-      -verbose 1 {*}$limit
+      -verbose 1 {*}$limit {*}[route_first_options $first_nets]
     if {![file exists $pass_report]} {
       set handle [open $pass_report w]
       close $handle
@@ -68,6 +69,55 @@ proc route_in_passes {block report label passes {first_iterations 0}} {
     global_route -end_incremental
   }
   return $violations
+}
+
+# Nets that run southwards over a column of tiles
+# Their driver stands over a tile column and their sinks all lie a tile's
+# height or more below it.
+proc southward_nets {block} {
+  global fabric
+  set master [[ord::get_db] findMaster $fabric(tile_master)]
+  set height [$master getHeight]
+  set columns {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $master} {
+      lappend columns [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    set highest ""
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        foreach column $columns {
+          if {$x >= [lindex $column 0] && $x <= [lindex $column 1]} {
+            set driver $y
+          }
+        }
+      } elseif {$highest eq "" || $y > $highest} {
+        set highest $y
+      }
+    }
+    if {$driver ne "" && $highest ne "" && $driver - $highest >= $height} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+# The router's own way to route some nets first, where it has one
+if {[info commands route_first_options] eq ""} {
+  proc route_first_options {nets} {
+    return {}
+  }
 }
 
 proc net_pins {net} {
