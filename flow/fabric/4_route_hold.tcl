@@ -38,7 +38,8 @@ source $flow_dir/fabric/route_passes.tcl
 # another cell in the next round, on the wires extracted again. Paths from
 # scan_en are left out: sign-off holds it constant in both modes, and one
 # delay cell in front of a branch of its tree took 60 scan enables to
-# 448 ps of slew against the 320 ps limit.
+# 448 ps of slew against the 320 ps limit. An output port's cell is placed
+# at its pin.
 set_false_path -hold -from [get_ports scan_en]
 for {set round 1} {$round <= $fabric(eco_hold_rounds)} {incr round} {
   set misses [find_timing_paths -path_delay min -corner ff \
@@ -58,7 +59,11 @@ for {set round 1} {$round <= $fabric(eco_hold_rounds)} {incr round} {
     set x 0.0
     set y 0.0
     foreach pin $loads {
-      set box [[sta::sta_to_db_pin $pin] getBBox]
+      if {[sta::Pin_is_top_level_port $pin]} {
+        set box [[$block findBTerm [get_full_name $pin]] getBBox]
+      } else {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+      }
       set x [expr {$x + [$box xMin] / double($dbu)}]
       set y [expr {$y + [$box yMin] / double($dbu)}]
     }
