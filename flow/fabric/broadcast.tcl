@@ -266,33 +266,7 @@ foreach side [dict keys $columns] {
       error "broadcast: $side corridor $index has room for [llength $slots] of $load($side,$index) buffers"
     }
     set free_slots($side,$index) $slots
-    set used_slots($side,$index) [lrange $slots 0 [expr {$load($side,$index) - 1}]]
     incr index
-  }
-}
-
-# keep logic out of the margins' buffer blocks
-# Logic placed among these buffers took the tracks on which every corridor
-# net leaves the spine, and the margins' global routes overflowed there.
-set junction_width [expr {round($fabric(margin_junction_width) * $dbu)}]
-foreach side [dict keys $columns] {
-  set last [expr {[llength $corridors($side)] - 1}]
-  foreach index [list 0 $last] {
-    if {![llength $used_slots($side,$index)]} {
-      continue
-    }
-    set xs [lmap slot $used_slots($side,$index) {lindex $slot 0}]
-    lassign [lindex $corridors($side) $index] bottom top
-    if {$side eq "west"} {
-      set x0 $spine_edge($side)
-      set x1 [expr {[tcl::mathfunc::max {*}$xs] + $buffer_width + $junction_width}]
-    } else {
-      set x1 $spine_edge($side)
-      set x0 [expr {[tcl::mathfunc::min {*}$xs] - $junction_width}]
-    }
-    set blockage [odb::dbBlockage_create $block $x0 $bottom $x1 $top]
-    $blockage setSoft
-    puts "broadcast: $side margin $index keeps logic out of x [format %.2f [expr {double($x0) / $dbu}]] to [format %.2f [expr {double($x1) / $dbu}]] um"
   }
 }
 

@@ -182,8 +182,3 @@ set fabric(relay_steps) 2
 set fabric(corridor_share) 0.45
 set fabric(broadcast_density) 0.3
 set fabric(mouth_offset) 1.5
-
-# In each margin the corridor nets leave the spine through the block of
-# their buffers. Logic is kept out of that block, and this far beyond its
-# inner end, so that the block's tracks serve the corridor nets.
-set fabric(margin_junction_width) 3.0
