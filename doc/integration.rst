@@ -72,10 +72,10 @@ of sign-off's modes. Its buffer tree is built for slew and load alone, so
 change it at least one 10 ns shift cycle before the edge that is to see it.
 ``make tile-scan-enable-timing`` and ``make fabric-scan-enable-timing`` time
 it at SS from the port, with the shift SDC's 4,000 ps input delay, to every
-scan flop's and clock gate's SE pin and to each tile's ``scan_en``. On
-working run W7 of release 1.4 it reaches the last pin 257 ps after the port
-in the tile and 728 ps in the fabric, and the worst slack against the 10 ns
-period is +5,586 ps in the tile and +5,081 ps in the fabric.
+scan flop's and clock gate's SE pin and to each tile's ``scan_en``. In
+release 1.4 it reaches the last pin 257 ps after the port in the tile and
+796 ps in the fabric, and the worst slack against the 10 ns period is
++5,586 ps in the tile and +4,864 ps in the fabric.
 
 Tile pins and abstract
 ----------------------
@@ -186,9 +186,9 @@ finished layouts and writes
 ``build/xbar_fabric/reports/clock_skew_LEVEL_CORNER.txt``, and sign-off
 checks the slew. The report's row ``port_registers_from_mean`` gives the
 spread of the fabric's port registers about their mean arrival. The port
-budgets count from that mean, which lies 447 ps after the ``clk`` pin at SS
-and 279 ps at FF in release 1.3, so your tree must clock
-the neighbouring registers at that arrival.
+budgets count from that mean, which lies about 453 ps after the ``clk`` pin
+at SS and 282 ps at FF in release 1.4 (447 and 279 ps in release 1.3), so
+your tree must clock the neighbouring registers at that arrival.
 
 Reset
 -----
@@ -426,7 +426,7 @@ not met yet.
   unreachable under that protocol (the Specification, section Credit rule).
   If you use the tile with other logic, keep to the credit rule, which the
   testbench asserts at every crosspoint.
-* The fabric carries 2,960 hold cells in release 1.3, set
+* The fabric carries 3,106 hold cells in release 1.4, set
   chiefly by the derates on its clock latency, which ``signoff/pending``
   lists.
 * ``INGRESS_ENABLE`` has no status bit, so software cannot see when a

@@ -1,33 +1,84 @@
 Release notes, Octagon-XBAR
 ===========================
 
-Release 1.4 (in preparation)
-----------------------------
+Release 1.4
+-----------
 
-Release 1.4 is not yet released. It keeps release 1.3's RTL, testbench and
-tile, and changes the fabric's tree and route stages to take back the
-timing margins that release 1.3 gave up, at their causes
-(``runs/margins_1_4.rst``). Its closing ``make signoff`` from a clean
-checkout is still to run.
+Release 1.4 takes back the fabric's timing margins that release 1.3 gave
+up. It keeps release 1.3's RTL, testbench, power grid and placement, and
+the tile's layout byte for byte, and changes the fabric's tree and route
+stages (``runs/margins_1_4.rst``). Its layouts and figures are those of the
+closing ``make signoff`` at commit ``0138c17``, run from a clean checkout
+(``runs/release_1_4.rst``).
 
-Working run W7 (``6763477``) signs off the tile and passes every check of
-the fabric's sign-off but ``record``, and meets the route stage's overflow
-(2 tracks), the router's hold within its margin of sign-off's (5.18 ps
-against 7) and the timing of ``scan_en`` against the shift clock on both
-levels. These stay open before the closing run:
+What changed
+~~~~~~~~~~~~
 
-* Two own checks fail on W7: the broadcast offset at FF (31.8 ps against
-  30) and the clock-tree slew check, which stops on an unloaded leaf
-  buffer that the tree stage leaves behind.
-* Setup at SS in sign-off is +92.6 ps against the +100 ps aimed at, on
-  ``haddr[7]`` to ``u_registers.read_vtime``, because the flow reads the
-  port budgets' reference before any parasitics.
-* The hold cells rose to 6,099 against release 1.3's 2,960.
-* The IR target (1.0% in sign-off, 1.5% per instance on the fabric's
-  cells, with at most 3 tracks of overflow) is missed, and the grid stays
-  release 1.3's. The best of three attempts, M3 feed straps across the
-  corridor mouths, read 0.812% and 1.372% but overflowed 6 tracks, and its
-  DRC and LVS were not run. W7 reads 1.190% and 2.070%.
+* Each skid's count and read-pointer registers hang on their broadcast
+  gate's leaf, with a balancing chain of their own. The last balancing
+  buffer of each group is sized, and the last buffer in front of each tile
+  is sized against both corners.
+* Setup repair after the tree and on the global routes keeps 50 ps in hand
+  and leaves out the paths from ``scan_en``, which sign-off holds
+  constant. The delay cells after routing go in front of the missing ends
+  alone, in up to three rounds on the extracted wires, never on
+  ``scan_en``'s paths, and in front of output ports too. The stage stops
+  when any pin breaks its slew limit.
+* The fabric's routing extraction scales the kit's capacitance per layer
+  to sign-off's (``fabric(extraction_scale)``), so that the router's hold
+  stays within its 7 ps margin of sign-off's.
+* The route stage's detailed router takes the southward far nets first,
+  which ends the M7 short storm that some trials met in the first pass.
+  Each pass keeps its own violation report.
+* The tree stage removes every clock buffer that a move of clock pins
+  leaves without a load.
+* Flat timing and the timing comparison count the port budgets from the
+  fabric level's reference pin. The hand-off SDC reads the parasitics
+  before the constraints and names its reference register.
+* A new own check times ``scan_en`` at SS against the 10 ns shift clock on
+  both levels (``make fabric-scan-enable-timing``, ``tile-`` likewise).
+
+Verdicts
+~~~~~~~~
+
+``make signoff`` ran from a clean checkout of ``0138c17`` with an empty
+``build/``, started at 00:09 UTC and took 141 minutes at 8 threads
+(``runs/release_1_4.rst``).
+
+============  =============================  ====================================
+Level         Sign-off                       Main figures
+============  =============================  ====================================
+xbar_tile     SIGNOFF PASS, 28 checks        setup +200.6 ps, hold +5.5 ps, IR
+                                             0.127%, 3.18 mW, 7,240.2 um2
+xbar_fabric   SIGNOFF PASS, 30 checks        setup +149.5 ps, hold +10.1 ps, IR
+                                             1.255%, 61.62 mW, 104,136.2 um2
+============  =============================  ====================================
+
+Every own check passed, and ``make handoff`` wrote its manifest. The tile's
+layout and the fabric's synthesized netlist and placement are release
+1.3's, byte for byte. Against release 1.3 the fabric gains 83.1 ps of setup
+at SS and 4.4 ps of hold at FF, and its clock offsets fall to 22.3 and
+19.6 ps at SS and 12.6 and 24.2 ps at FF, under the 25 ps aimed at. It
+carries 146 more hold cells (3,106), 129.1 um2 more cell area and 0.17 mW
+more power, within the bounds that a release may add (3,256 hold cells,
+5,938 um2 and 62.06 mW).
+
+Open items
+~~~~~~~~~~
+
+All three stand in ``signoff/pending``.
+
+* The route stage's global route overflows 20 tracks against release
+  1.4's target of 3 (3 in release 1.3). Soft blockages over the margins'
+  corridor buffer blocks took it to 2, but on that placement the tree
+  stage failed the clock offsets and the route stage took 6,099 hold cells,
+  so they are not in this release.
+* The fabric keeps 3,106 hold cells against the target of release 1.3's
+  2,960, after three attempts.
+* Release 1.4's IR target (1.0% in sign-off and 1.5% per instance on the
+  fabric's cells) is missed with release 1.3's grid, at 1.255% and 2.055%.
+  The best of three attempts, M3 feed straps across the corridor mouths,
+  now routes clean but overflows 6 tracks, over the 3 allowed.
 
 Release 1.3
 -----------
