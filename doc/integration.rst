@@ -45,8 +45,15 @@ File                                                Level   Contents
 The fabric's views contain the register ``INGRESS_ENABLE`` with the rest of
 the fabric's logic (see the section Ingress port enable).
 
-Each level is extracted once with the kit's single set of RC rules, so the
-SPEF files of a level are copies of one extraction, named for the corner.
+Each level is extracted once, so the SPEF files of a level are copies of
+one extraction, named for the corner. The tile's comes from the kit's single
+set of RC rules as given. The fabric's comes from the same rules with each
+metal's capacitance scaled by the fabric's layout settings (M2 0.857, M3
+0.933, M4 0.943, M5 0.960, M6 0.995, M7 1.08): the unscaled rules gave the
+fabric's M2 to M5 wires 4 to 14% more capacitance than sign-off's
+extraction, fitted over 41,458 routed nets, and M7 is set above its fit of
+0.976 because sign-off lumps a long M7 wire's resistance, so its far end
+arrives later than the scaled rules tell.
 The constraints are written from the finished layout with propagated clocks.
 Each port budget is set against the clock pin of a register at its level's
 mean arrival (``-reference_pin``), so the files fit only the delivered

@@ -277,7 +277,11 @@ timed, because the chains carry no functional data while ``scan_en`` is low.
      - in
      - 8 x 16
      - clk
-     - Stamp of that cell
+     - Stamp of that cell. All stamps held in the tile and ``crd_vtime``
+       must lie within a span of less than 2^15, or the wrap-safe compare
+       is not transitive and the output can grant nothing. The fabric keeps
+       them within (D + 6) x 1023 of ``V[j]`` (specification, section Stamp
+       window).
      - Taken only with ``crd_wr[i]``
      - 625 ps in
    * - ``crd_wr[7:0]``

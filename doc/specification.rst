@@ -337,8 +337,9 @@ and those stamps obey the same bound, so a stamp never lies more than
 Weights
 ~~~~~~~
 
-The weight is an inverse weight. A backlogged pair receives a share of its
-output in proportion to 1 / ``W[i][j]``. The width of W follows from the
+The weight is an inverse weight. A backlogged pair of weight 1 or more
+receives a share of its output in proportion to 1 / ``W[i][j]``. A weight of
+0 gives no share (see the section Weight zero). The width of W follows from the
 window.
 Two live stamps can be up to 2 x (D + 6) x Wmax apart, which must stay below
 2^15 at D = 4. With 10 bits (Wmax = 1023) the spread is 20,460. With 11 bits
@@ -360,6 +361,14 @@ inputs 0 and 1 into its two-entry output stage and stops, and its virtual
 time becomes 16. Input 7 then sends a cell to output 0, which is stamped
 later(0, 16) + 0 = 16. It ties with the heads of inputs 2 to 6, loses each tie
 to the lower input number, and leaves after all five.
+
+A backlogged pair of weight 0 starves its output's other pairs. Each of its
+cells is stamped ``V[j]``, so ``V[j]`` stops advancing, and every other
+pair's stamps, ``V[j]`` plus its weight, are never earlier. While such a pair
+stays backlogged, the output's other pairs are served only in cycles in which
+that pair has no head, so not at all while it sends at full rate. Their
+ingress ports then stall behind heads bound for that output (interface
+description, section Handshakes), and their cells to other outputs wait too.
 
 Output arbiter
 --------------
