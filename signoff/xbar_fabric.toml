@@ -39,8 +39,8 @@ reason = "a DLLx1 lockup latch between each fabric scan segment and its tile cha
 # register port bits that the register map leaves unused
 [[allow]]
 what = "constant_output"
-names = ["hresp", "hrdata[16]", "hrdata[17]", "hrdata[18]", "hrdata[19]", "hrdata[20]", "hrdata[21]", "hrdata[22]", "hrdata[23]", "hrdata[24]", "hrdata[25]", "hrdata[26]", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[30]", "hrdata[31]"]
-reason = "every response is OKAY and no register is wider than 16 bits, so hresp and the upper half of hrdata are tied low"
+names = ["hrdata[16]", "hrdata[17]", "hrdata[18]", "hrdata[19]", "hrdata[20]", "hrdata[21]", "hrdata[22]", "hrdata[23]", "hrdata[24]", "hrdata[25]", "hrdata[26]", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[30]", "hrdata[31]"]
+reason = "no register is wider than 16 bits, so the upper half of hrdata is tied low"
 
 [[allow]]
 what = "unread_input"
