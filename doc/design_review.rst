@@ -126,11 +126,14 @@ names them.
        reset, and an address phase accepted at the first reset edge, or a
        write whose data phase was under way then, had no defined outcome.
      - Medium
-     - ``hreadyout`` is a flop held low while the slave is in reset. An
-       address phase accepted at a reset edge is abandoned and ends OKAY
-       after reset with read data 0, a write under way is not performed, and
-       a transfer presented in the first cycle after reset is performed.
-     - ``ahb``, ``reset``
+     - ``hreadyout`` and ``hresp`` are flops without a reset, and
+       ``hreadyout`` is high in reset unless the slave answers a data phase
+       of its own. An address phase accepted at a reset edge has no effect
+       and gets the two-cycle ERROR response. A read in its wait state at
+       the first reset edge ends OKAY with the value sampled at that edge,
+       and a transfer accepted after reset is performed.
+     - ``reset`` (transfers taken at reset edges, at edge 0 and at edge
+       N + 1, at N = 2 and 5, each read back), ``enable_reset``, ``ahb``
    * - Weight 0 was taken as strict precedence. With all other weights 16 and
        egress stalled after inputs 0 and 1 of seven tied cells, a weight-0
        cell from input 7 is stamped 16 and leaves after inputs 2 to 6.

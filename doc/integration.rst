@@ -211,10 +211,12 @@ section Reset, gives what each port does in reset and in the first cycle
 after it. Reset sets every bit of ``INGRESS_ENABLE``, so every ingress port
 is in service after it (see the section Ingress port enable).
 
-``hreadyout`` is low while the fabric is in reset, unlike the AHB-Lite
-protocol's advice for a slave in reset, so that a master whose reset ends
-first cannot start a transfer into a slave still in reset. A protocol checker
-on your bus must allow it.
+The AHB-Lite slave drives ``hreadyout`` high and ``hresp`` low in reset, as
+the protocol asks, unless it answers a data phase of its own. A master whose
+reset ends before the fabric's may start a transfer then: an address phase
+accepted while the fabric is in reset gets the two-cycle ERROR response and
+has no effect, so repeat it after reset. A read in its wait state at the
+first reset edge ends OKAY with the value it sampled at that edge.
 
 Scan
 ----
@@ -393,10 +395,11 @@ destination.
 
 The fabric's reset sets every bit again, so a port that software took out of
 service comes back with the rest. To keep it out, clear its bit again after
-reset. The earliest write is presented in cycle N + 1 and ends its data
-phase at edge N + 3, so the port can hand over cells at edges N + 2 to
-N + 4. Hold the port's source quiet across reset if it must not send in that
-window.
+reset. The earliest write that takes effect is accepted at edge N + 1 and
+ends its data phase at edge N + 2, so the port can hand over cells at edges
+N + 2 and N + 3. A write accepted during reset ends with ERROR and writes
+nothing. Hold the port's source quiet across reset if it must not send in
+that window.
 
 Software written for release 1.1 found nothing at 0x120. From release 1.2 a
 write there takes effect, so check that no routine clears or sweeps the
@@ -419,7 +422,6 @@ not met yet.
   turned off at the fabric's route stage, because it added buffers that no
   limit asks for. No crosstalk analysis is among the project's sign-off
   checks, so run your own on the M7 wiring over the tiles if you need one.
-* ``hreadyout`` is low while the fabric is in reset (see the section Reset).
 * Flat timing across both levels, and the clock offset check, run in
   OpenSTA. The router stopped on ``read_spef -path`` for tile instances
   named like ``g_tile[0].u_tile``, so expect the same if your timer reads the

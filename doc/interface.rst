@@ -194,14 +194,16 @@ Budgets are for functional mode. In shift mode all ports of both levels have
      - 1
      - clk
      - Slave ready (a flop), low in the first data-phase cycle of a read
-     - Low in cycles 1 to N, high when idle
+       and of an ERROR response
+     - High, unless answering a data phase of its own
      - 625 ps out
    * - ``hresp``
      - out
      - 1
      - clk
-     - Always OKAY (0)
-     - 0
+     - Response (a flop): ERROR (1) for an address phase accepted in
+       reset, else OKAY (0)
+     - 0, unless answering a transfer accepted in reset
      - 625 ps out
    * - ``hrdata[31:0]``
      - out
@@ -428,13 +430,12 @@ A read has one wait state. In the first data-phase cycle ``hreadyout`` is low,
 and at the end of that cycle ``hrdata`` is loaded with the register's value in
 that cycle. In the second cycle ``hreadyout`` is high and ``hrdata`` is valid.
 
-The response is always OKAY. ``hburst`` and ``hprot`` are ignored, and each
-beat of a burst is handled as a single transfer. A transfer wider than the
-bus (``hsize`` above 2) is treated as a word.
-
-Note that ``hreadyout`` is low while the fabric is in reset, although AHB-Lite
-asks a slave to drive it high then. A protocol checker on the bus must allow
-for it.
+An address phase accepted while the fabric is in reset gets AHB-Lite's
+two-cycle ERROR response and has no effect: ``hresp`` is high in both cycles
+and ``hreadyout`` low in the first. Every other transfer ends OKAY, writes to
+``VTIME`` and to unmapped addresses included. ``hburst`` and ``hprot`` are
+ignored, and each beat of a burst is handled as a single transfer. A transfer
+wider than the bus (``hsize`` above 2) is treated as a word.
 
 Register map
 ------------
@@ -538,18 +539,19 @@ with the outcome of each.
    * - A push and a pop of one skid buffer in one cycle
      - Both happen, and ``in_ready`` stays high while the port's
        ``INGRESS_ENABLE`` bit is 1.
-   * - An AHB write to ``WEIGHT`` during reset
-     - It is not performed (see the section Reset).
+   * - An AHB transfer accepted during reset
+     - It ends with ERROR and is not performed (see the section Reset).
    * - A write that clears bit i of ``INGRESS_ENABLE``, whose data phase
        ends at the edge E at which port i hands over a cell
      - The cell is taken, because the handshake is sampled with
        ``in_ready[i]`` as it was before E. Another cell can be taken at
        edge E + 1. Both are delivered.
-   * - A write to ``INGRESS_ENABLE`` whose data phase would end at an edge
+   * - A write to ``INGRESS_ENABLE`` whose data phase ends at an edge
        that samples ``rst_n`` low
-     - Reset has priority. The write is abandoned, as every write is, and
-       the register takes 0xFF. An address phase accepted at an edge from 1
-       to N is abandoned too, and its data phase writes nothing.
+     - Reset has priority. The write ends OKAY and the register takes
+       0xFF at that edge, as with every register. An address phase
+       accepted at an edge from 1 to N ends with ERROR and writes
+       nothing.
    * - The fabric's reset while a bit of ``INGRESS_ENABLE`` is 0
      - The bit returns to 1 at edge 1. ``in_ready`` is low on every port in
        cycles 1 to N and high in cycle N + 1, so the port is in service
@@ -617,15 +619,18 @@ while the logic behind it is in reset.
        credits high. The first ``crd_wr`` comes in cycle N + 3 at the
        earliest.
    * - AHB-Lite
-     - ``hreadyout`` low in cycles 1 to N, and ``hrdata`` 0 from cycle 2.
-       ``INGRESS_ENABLE`` is 0xFF from cycle 1.
-     - An address phase accepted at an edge from 1 to N is abandoned. It
-       has no effect, and its data phase ends OKAY at edge N + 2, a read
-       returning 0. A write whose data phase is under way at edge 1 is not
-       performed, although the master sees OKAY.
-     - A transfer presented in cycle N + 1 is accepted at edge N + 2 and
-       performed. All weights read 16, all ``VTIME`` registers 0 and
-       ``INGRESS_ENABLE`` 0xFF.
+     - ``hreadyout`` high and ``hresp`` low in cycles 1 to N, unless the
+       fabric answers a data phase of its own. ``hrdata`` is 0 from cycle 2
+       and ``INGRESS_ENABLE`` 0xFF from cycle 1. An address phase accepted
+       at an edge e from 1 to N has no effect and ends with ERROR at edge
+       e + 2.
+     - A read in its wait state at edge 1 samples its register then, before
+       the reset acts, and ends OKAY at edge 2 with that value. A write
+       whose data phase ends at edge 1 ends OKAY, and the reset at that
+       edge sets the register to its reset value.
+     - A transfer accepted at edge N + 1 or later is performed. All
+       weights read 16, all ``VTIME`` registers 0 and ``INGRESS_ENABLE``
+       0xFF.
 
 Scan ports and shift mode
 -------------------------

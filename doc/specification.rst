@@ -404,30 +404,38 @@ AHB-Lite slave
 
 The slave runs on ``clk`` and takes its reset from the fabric's ``rst_n`` pin
 with the rest of the fabric. Writes complete with no wait state. Reads insert
-one wait state and drive a registered ``hrdata``. The response is always
-OKAY. The registers are ``WEIGHT[i][j]``, ``VTIME[j]`` and
-``INGRESS_ENABLE``, and their map and the transfer rules are in the interface
-description, section Register map.
+one wait state and drive a registered ``hrdata``. The registers are
+``WEIGHT[i][j]``, ``VTIME[j]`` and ``INGRESS_ENABLE``, and their map and the
+transfer rules are in the interface description, section Register map.
 
-``hreadyout`` is a flop. It is low from the first edge that samples
-``rst_n`` low until the first edge that samples it high, so no transfer is
-accepted while the slave is in reset. Note that AHB-Lite asks a slave to
-drive HREADYOUT high during reset. This slave holds it low, so that a master
-whose reset ends before the fabric's cannot start a transfer into a slave that
-is still in reset.
+``hreadyout`` and ``hresp`` are flops without a reset, so the slave answers
+the bus in reset as out of it. An address phase accepted at an edge that
+samples ``rst_n`` low gets AHB-Lite's two-cycle ERROR response and has no
+effect: ``hresp`` is high in the two cycles after that edge, ``hreadyout``
+low in the first and high in the second. Every other transfer ends OKAY.
+With no data phase of its own to answer, the slave drives ``hreadyout`` high
+and ``hresp`` low, in reset too.
+
+::
+
+   next hreadyout = NOT (accept AND (NOT hwrite OR NOT rst_n))
+   next hresp     = (accept AND NOT rst_n) OR (hresp AND NOT hreadyout)
+
+Here ``accept`` is ``hsel`` AND ``htrans[1]`` AND ``hready``. After power-up
+``hreadyout`` is defined from the first reset edge and ``hresp`` from the
+second.
 
 In the edge numbering of the section Reset, transfers that meet reset end as
-follows.
+follows, for reads and writes of every register and size.
 
-* An address phase accepted at an edge from 1 to N is abandoned. It has no
-  effect, and its data phase ends with OKAY at edge N + 2. A read returns 0.
-* A write whose data phase is under way at edge 1 is not performed, although
-  the master sees it complete with OKAY.
-* A read whose data phase is under way at edge 1 returns 0 and ends with
-  OKAY at edge N + 2.
-* An address phase accepted at edge N + 1 or later is performed. A transfer
-  presented in cycle N + 1, the first cycle after reset, is accepted at edge
-  N + 2, because ``hreadyout`` is high in that cycle.
+* An address phase accepted at an edge e from 1 to N has no effect and ends
+  with ERROR at edge e + 2.
+* A read whose data phase is under way at edge 1 samples its register at
+  edge 1, before the reset acts, and ends OKAY at edge 2 with that value.
+* A write whose data phase ends at edge 1 ends OKAY, and the reset at that
+  edge sets the register to its reset value, as it would after any earlier
+  write.
+* An address phase accepted at edge N + 1 or later is performed.
 
 Ingress port enable
 -------------------
@@ -470,8 +478,8 @@ cycle, so it stays 0 after a write.
      - Every cycle, with the decode of the accepted address phase
 
 Reset has priority over both loads. At every edge that samples ``rst_n``
-low the bits go to 1 and the access flag to 0, so a write that meets reset
-is abandoned like any other.
+low the bits go to 1 and the access flag to 0, so a write to the register
+meets reset as any other write does (see the section AHB-Lite slave).
 
 The bit of port i reaches its skid buffer through the ingress unit, where it
 gates the next state of the ``in_ready`` flop.
@@ -564,7 +572,8 @@ other at its first edge out of reset.
        least 2
    * - AHB-Lite slave
      - 1 to N
-     - Data phase cleared, ``hreadyout`` low, ``INGRESS_ENABLE`` 0xFF
+     - Write and read state cleared, ``INGRESS_ENABLE`` 0xFF; ``hreadyout``
+       and ``hresp`` not reset
      - The bus in cycle N. An address phase accepted at edge N + 1 is
        performed.
    * - Tile input registers
