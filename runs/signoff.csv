@@ -2,18 +2,18 @@ name,figure,value
 xbar_fabric,bench_min_output_gbps,128
 xbar_fabric,bench_workload_from_ns,84
 xbar_fabric,bench_workload_to_ns,2584
-xbar_fabric,cell_area_um2,5894.53
+xbar_fabric,cell_area_um2,5784.35
 xbar_fabric,core_area_um2,102744
 xbar_fabric,die_area_um2,104136
 xbar_fabric,excepted_endpoints,0
 xbar_fabric,exceptions,2
-xbar_fabric,hold_slack_ns,0.010076
+xbar_fabric,hold_slack_ns,0.008776
 xbar_fabric,period_ns,1.25
-xbar_fabric,power_mw,61.6199
-xbar_fabric,setup_slack_ns,0.149516
-xbar_fabric,synth_cells,15249
-xbar_fabric,timed_endpoints,49884
-xbar_fabric,wire_length_um,1.40562e+06
+xbar_fabric,power_mw,61.8802
+xbar_fabric,setup_slack_ns,0.151952
+xbar_fabric,synth_cells,15245
+xbar_fabric,timed_endpoints,49890
+xbar_fabric,wire_length_um,1.41137e+06
 xbar_fabric_eco,bench_min_output_gbps,128
 xbar_fabric_eco,bench_workload_from_ns,84
 xbar_fabric_eco,bench_workload_to_ns,2584
