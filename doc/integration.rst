@@ -80,9 +80,9 @@ change it at least one 10 ns shift cycle before the edge that is to see it.
 ``make tile-scan-enable-timing`` and ``make fabric-scan-enable-timing`` time
 it at SS from the port, with the shift SDC's 4,000 ps input delay, to every
 scan flop's and clock gate's SE pin and to each tile's ``scan_en``. In
-release 1.4 it reaches the last pin 257 ps after the port in the tile and
-796 ps in the fabric, and the worst slack against the 10 ns period is
-+5,586 ps in the tile and +4,864 ps in the fabric.
+release 1.5 it reaches the last pin 257 ps after the port in the tile and
+654 ps in the fabric, and the worst slack against the 10 ns period is
++5,586 ps in the tile and +5,159 ps in the fabric.
 
 Tile pins and abstract
 ----------------------
@@ -193,8 +193,8 @@ finished layouts and writes
 ``build/xbar_fabric/reports/clock_skew_LEVEL_CORNER.txt``, and sign-off
 checks the slew. The report's row ``port_registers_from_mean`` gives the
 spread of the fabric's port registers about their mean arrival. The port
-budgets count from that mean, which lies about 453 ps after the ``clk`` pin
-at SS and 282 ps at FF in release 1.4 (447 and 279 ps in release 1.3), so
+budgets count from that mean, which lies about 458 ps after the ``clk`` pin
+at SS and 286 ps at FF in release 1.5 (453 and 282 ps in release 1.4), so
 your tree must clock the neighbouring registers at that arrival.
 
 Reset
@@ -435,7 +435,7 @@ not met yet.
   unreachable under that protocol (the Specification, section Credit rule).
   If you use the tile with other logic, keep to the credit rule, which the
   testbench asserts at every crosspoint.
-* The fabric carries 3,106 hold cells in release 1.4, set
+* The fabric carries 3,435 hold cells in release 1.5, set
   chiefly by the derates on its clock latency, which ``signoff/pending``
   lists.
 * ``INGRESS_ENABLE`` has no status bit, so software cannot see when a

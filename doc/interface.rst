@@ -475,7 +475,8 @@ The window is 4 KB. Unused bits read as 0.
 For example, ``WEIGHT[7][0]`` is at 0x0E0, ``WEIGHT[7][7]`` at 0x0FC and
 ``VTIME[7]`` at 0x11C. Bits 9:8 of a weight are in byte 1, so a byte write to
 0x0E1 sets bits 9:8 of ``WEIGHT[7][0]`` from ``hwdata[9:8]``. Writes to
-``VTIME`` and to unmapped addresses are ignored and answered OKAY.
+``VTIME`` and to unmapped addresses are ignored and, out of reset, answered
+OKAY.
 
 A write changes ``INGRESS_ENABLE`` when it includes byte lane 0, which is a
 byte at 0x120, a halfword at 0x120 or 0x121, or a word or wider transfer at

@@ -1,6 +1,67 @@
 Release notes, Octagon-XBAR
 ===========================
 
+Release 1.5
+-----------
+
+Release 1.5 changes how the fabric's AHB-Lite register slave meets the
+fabric's reset. The fabric is laid out again from its floorplan with
+release 1.4's flow, and the tile is release 1.4's, byte for byte. Its
+layouts and figures are those of the closing ``make signoff`` at commit
+``e2bd541``, run from a clean checkout (``runs/release_1_5.rst``).
+
+What changed
+~~~~~~~~~~~~
+
+* An address phase that the slave takes at an edge that samples ``rst_n``
+  low gets AHB-Lite's two-cycle ERROR response and has no effect, for
+  reads and writes of every register and size. ``hresp`` is no longer tied
+  to 0.
+* ``hreadyout`` is high in reset unless the slave answers a data phase of
+  its own, as AHB-Lite asks, so a bus whose data phase belongs to another
+  slave no longer stalls on the fabric during its reset.
+* A read in its wait state at the first reset edge ends OKAY at the next
+  edge with the value that it sampled, where it used to end at edge N + 2
+  with 0.
+* The earliest write after reset is accepted at edge N + 1, one edge
+  earlier than before.
+* The testbench's bus has a second slave that owns the data phase while
+  the fabric is in reset, and the ``reset`` and ``enable_reset`` runs take
+  transfers across reset at two reset lengths.
+* The documents state the share of a backlogged weight-0 pair, the stamp
+  span that a user of the tile must keep, and the extraction rules behind
+  each level's SPEF.
+
+Verdicts
+~~~~~~~~
+
+``make signoff`` ran from a clean checkout of ``e2bd541`` with an empty
+``build/``, started at 13:34 UTC and took 76 minutes at 8 threads.
+
+============  =============================  ====================================
+Level         Sign-off                       Main figures
+============  =============================  ====================================
+xbar_tile     SIGNOFF PASS, 28 checks        setup +200.6 ps, hold +5.5 ps, IR
+                                             0.127%, 3.18 mW, 7,240.2 um2
+xbar_fabric   SIGNOFF PASS, 30 checks        setup +152.0 ps, hold +8.8 ps, IR
+                                             1.229%, 61.88 mW, 104,136.2 um2
+============  =============================  ====================================
+
+Every own check passed, and ``make handoff`` wrote its manifest. Against
+release 1.4 the fabric gains 2.5 ps of setup at SS, loses 1.3 ps of hold
+at FF, and has 110.1 um2 less cell area and 0.26 mW more power. Its new
+placement carries 329 more hold cells (3,435) and overflows 31 tracks at
+the route stage (20), and its broadcast offset at SS rose from 19.6 to
+27.3 ps, within the specification's 30 ps.
+
+Open items
+~~~~~~~~~~
+
+The three items of release 1.4 stay in ``signoff/pending`` with release
+1.5's figures: 31 tracks of overflow against a target of 3, 3,435 hold
+cells against 2,960, and IR of 1.229% in sign-off and 2.094% per instance
+on the fabric's cells against 1.0% and 1.5%.
+
 Release 1.4
 -----------
 

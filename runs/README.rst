@@ -124,6 +124,9 @@ margins G2         fabric  route          n/a         n/a       n/a      n/a/6  
 margins TE         fabric  GDS            +111.5      0         +6.5     n/a/6     0      5,898        margins_1_4.rst
 closing 1.4 (W8)   tile    GDS            +200.6      0         +5.5     0         0      3,977        release_1_4.rst
 closing 1.4 (W8)   fabric  GDS            +149.5      0         +10.1    n/a/20    0      5,894        release_1_4.rst
+release 1.5 W9     fabric  GDS            +152.0      0         +8.8     n/a/31    0      5,784        release_1_5.rst
+closing 1.5 W10    tile    GDS            +200.6      0         +5.5     0         0      3,977        release_1_5.rst
+closing 1.5 W10    fabric  GDS            +152.0      0         +8.8     n/a/31    0      5,784        release_1_5.rst
 =================  ======  =============  ==========  ========  =======  ========  =====  ===========  ========================
 
 Area is the cell area without the tiles for the fabric. WNS marked (est.)
