@@ -83,24 +83,29 @@ empty ``HOME``) passed 10 of 10 steps on a clean clone of ``e2bd541`` in
 Layouts against release 1.4
 ---------------------------
 
-Release 1.4's build was not on this machine. Its sums, as
-``release_1_4.rst`` gives them, against W10's files:
+Release 1.4's build was rebuilt on this machine from a clean clone of
+``0138c17`` (its fabric stages at 8 threads, on the tile built for W9).
+Its fabric's synthesized netlist, route DEF, final DEF and final netlist
+came out with the sums that ``release_1_4.rst`` gives for W8, so release
+1.4 rebuilds byte for byte here. ``make release-compare`` of W10 against
+that build::
 
-==================================  ==================  =========
-file                                W10                 release 1.4
-==================================  ==================  =========
-``xbar_tile/synth/netlist.v``       ``7941df5e...``     same
-``xbar_tile/4_route.def``           ``c2484f4b...``     same
-``xbar_tile/5_finish.def``          ``12919f6a...``     same
-``xbar_tile/5_finish.v``            ``a25d8597...``     same
-``xbar_fabric/synth/netlist.v``     ``0504260f...``     differs
-``xbar_fabric/4_route.def``         ``58cf6597...``     differs
-``xbar_fabric/5_finish.def``        ``d270c2e5...``     differs
-``xbar_fabric/5_finish.v``          ``2aba37ef...``     differs
-==================================  ==================  =========
+   release-compare: xbar_tile/synth/netlist.v    7941df5e9f4bfaa8865548aff1222c10 7941df5e9f4bfaa8865548aff1222c10 SAME
+   release-compare: xbar_tile/4_route.def        c2484f4b1dc5aabfa8d42abc9edae28c c2484f4b1dc5aabfa8d42abc9edae28c SAME
+   release-compare: xbar_tile/5_finish.def       12919f6a9019d03ff01a61963f511c67 12919f6a9019d03ff01a61963f511c67 SAME
+   release-compare: xbar_tile/5_finish.v         a25d8597bfbf933ceeb63dd7931a6728 a25d8597bfbf933ceeb63dd7931a6728 SAME
+   release-compare: xbar_fabric/synth/netlist.v  0504260f4304e971c62eb6157c8adf76 709a31a112ae630132ac5194c025b762 DIFFERENT
+   release-compare: xbar_fabric/4_route.def      58cf65976b199a702e720ab881eb0b40 1956cda0dfe2a11ccb2130fba2cba2ed DIFFERENT
+   release-compare: xbar_fabric/5_finish.def     d270c2e57f1bf2999cff06f46bdc9fcb a9a04420a621680b98b4d8c37928503a DIFFERENT
+   release-compare: xbar_fabric/5_finish.v       2aba37efcf9ec36ad8e4f8a3cfc57fcd ee4fdf5b000ee3c2d4d82dd7b6c98188 DIFFERENT
+   release-compare: xbar_tile/xbar_tile.gds      740b174ff3b0bca314271a81638db37d gds_compare: SAME, 3726245 records equal, dates of 112 headers left out
+   release-compare: xbar_fabric/xbar_fabric.gds  29aa539989612e57febaca81769f3a62 gds_compare: DIFFERENT at record 1490 (byte 17874 and 17874): type 0x06 against 0x06
+   release-compare: FAIL, 5 files differ
 
-The fabric's synthesized netlist has 15,245 cells (15,249), and from it
-every stage differs, as a new placement of the whole fabric does.
+The tile's files and GDS are release 1.4's. The fabric's synthesized
+netlist has 15,245 cells (15,249), and every stage from it on differs, as a
+new placement of the whole fabric does. The sums above are the ones to
+compare the next change with.
 
 .. image:: xbar_fabric.png
    :width: 320
@@ -177,7 +182,9 @@ What got worse, and what was not run
   within 32%. No flow change was tried against these in this release. The
   hold cells and the overflow stay open in ``signoff/pending``, and so does
   the IR target.
-* ``make release-compare`` did not run against release 1.4's build, which
-  this machine did not have. The sums above come from ``release_1_4.rst``.
 * The sign-off DRC ran on 217 of the fabric's 1,085 windows and 36 of the
   tile's 84, as in earlier releases.
+* The bench decides which cycles belong to a fabric data phase from its
+  own tracking of the bus, which follows the fabric's ``hreadyout``. A
+  faulty slave still fails the runs, but after the first fault some of the
+  messages that follow can be knock-on effects of it.
